@@ -85,12 +85,12 @@ flow-groute: flow-cts
 	@$(STAGE) groute flow/groute.tcl $(COMMON) $(KIT) $(TIMING) $(FLOW_OUT)/cts.odb -- $(OPENROAD) flow/groute.tcl
 
 flow-droute: flow-groute
-	@$(STAGE) droute flow/droute.tcl $(COMMON) $(KIT) $(FLOW_OUT)/groute.odb -- $(OPENROAD) flow/droute.tcl
+	@$(STAGE) droute flow/droute.tcl flow/rounds.tcl $(COMMON) $(KIT) $(FLOW_OUT)/groute.odb -- $(OPENROAD) flow/droute.tcl
 
 # Repair the last slew, setup and hold faults on the extracted wires, and route the changes
 RCX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 flow-eco: flow-droute
-	@$(STAGE) eco flow/eco.tcl $(COMMON) $(KIT) $(TIMING) $(RCX).max.calibre $(RCX).min.calibre $(FLOW_OUT)/droute.odb -- \
+	@$(STAGE) eco flow/eco.tcl flow/rounds.tcl $(COMMON) $(KIT) $(TIMING) $(RCX).max.calibre $(RCX).min.calibre $(FLOW_OUT)/droute.odb -- \
 		env RCX_MAX=$(RCX).max.calibre RCX_MIN=$(RCX).min.calibre $(OPENROAD) flow/eco.tcl
 
 flow-final: flow-eco
