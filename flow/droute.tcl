@@ -25,14 +25,4 @@ puts "droute: cleared the congestion mark on $cleared guides"
 set_routing_layers -signal [join $signal_layers -] -clock met3-met4
 file mkdir $out/reports
 detailed_route -output_drc $out/reports/droute.drc.rpt -droute_end_iter $droute_iterations -verbose 1
-
-# Mend the antenna faults that the final wires left, and route the diodes in
-set round 0
-while {[check_antennas] && $round < $antenna_rounds} {
-    incr round
-    repair_antennas $antenna_diode -ratio_margin 10
-    detailed_route -output_drc $out/reports/droute.drc.rpt -droute_end_iter $droute_repair_iterations -verbose 1
-}
-check_antennas -report_file $out/reports/droute.antenna.rpt
-
 write_db $out/droute.odb

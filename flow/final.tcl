@@ -1,7 +1,7 @@
 # Fill, final checks and hand-off database
 
 source $::env(FLOW_DIR)/kit.tcl
-read_db $out/eco.odb
+read_db $out/$::env(FINAL_FROM).odb
 set block [ord::get_db_block]
 
 # Fill the empty sites and connect their supplies

@@ -90,11 +90,13 @@ flow-droute: flow-groute
 # Repair the last slew, setup and hold faults on the extracted wires, and route the changes
 RCX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 flow-eco: flow-droute
-	@$(STAGE) eco flow/eco.tcl flow/rounds.tcl $(COMMON) $(KIT) $(TIMING) $(RCX).max.calibre $(RCX).min.calibre $(FLOW_OUT)/droute.odb -- \
+	@$(STAGE) eco flow/eco.tcl flow/reroute.tcl flow/rounds.tcl $(COMMON) $(KIT) $(TIMING) $(RCX).max.calibre $(RCX).min.calibre $(FLOW_OUT)/droute.odb -- \
 		env RCX_MAX=$(RCX).max.calibre RCX_MIN=$(RCX).min.calibre $(OPENROAD) flow/eco.tcl
 
-flow-final: flow-eco
-	@$(STAGE) final flow/final.tcl $(COMMON) $(KIT) $(FLOW_OUT)/eco.odb -- $(OPENROAD) flow/final.tcl
+# FINAL_FROM=droute finishes the detailed route without the post-route repair, to measure what the repair gains
+FINAL_FROM ?= eco
+flow-final: flow-$(FINAL_FROM)
+	@$(STAGE) final flow/final.tcl $(COMMON) $(KIT) $(FLOW_OUT)/$(FINAL_FROM).odb -- env FINAL_FROM=$(FINAL_FROM) $(OPENROAD) flow/final.tcl
 
 # Stream the routed layout with the cells' and the SRAMs' layouts
 LAYOUT_TECH := /opt/orfs/flow/platforms/sky130hd/sky130hd.lyt
@@ -203,6 +205,7 @@ flow-notes-routed: flow-handoff
 
 # Rebuild the level to GDS and its views, run the whole sign-off, then the project's own checks
 SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_ARGS ?=
 OWN_ARGS := OWN_FLOW=$(FLOW_OUT) OWN_ODB=$(FLOW_OUT)/final.odb OWN_NETLIST=$(FLOW_OUT)/final.v \
 	OWN_SPEF_SS=$(FLOW_OUT)/views/lra_ss.spef OWN_SPEF_FF=$(FLOW_OUT)/views/lra_ff.spef \
 	OWN_SCAN_CHAINS=$(FLOW_OUT)/scan_chains.txt OWN_SYNTH_NETLIST=$(FLOW_OUT)/synth.v OWN_FLOORPLAN_DB=$(FLOW_OUT)/taps.odb OWN_PLACED_DB=$(FLOW_OUT)/chains.odb
@@ -210,6 +213,6 @@ OWN_ARGS := OWN_FLOW=$(FLOW_OUT) OWN_ODB=$(FLOW_OUT)/final.odb OWN_NETLIST=$(FLO
 signoff:
 	@$(MAKE) --no-print-directory flow-handoff
 	@status=0; \
-	signoff run $(or $(SIGNOFF_CONFIG),signoff/lra.toml) -D flow=$(FLOW_BUILD) -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(or $(SIGNOFF_CONFIG),signoff/lra.toml) -D flow=$(FLOW_BUILD) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -f scripts/own.mk own-checks $(OWN_ARGS) || status=1; \
 	exit $$status
