@@ -84,6 +84,7 @@ foreach net [$block getNets] {
 puts "eco: $changed nets changed"
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/eco.congestion.rpt
 set_thread_count $route_threads
+drop_extended_wires
 route_again $out/reports/eco.drc.rpt $droute_repair_iterations
 
 # Mend the antenna faults that the new wires left
