@@ -93,8 +93,9 @@ flow-eco: flow-droute
 	@$(STAGE) eco flow/eco.tcl flow/reroute.tcl flow/rounds.tcl $(COMMON) $(KIT) $(TIMING) $(RCX).max.calibre $(RCX).min.calibre $(FLOW_OUT)/droute.odb -- \
 		env RCX_MAX=$(RCX).max.calibre RCX_MIN=$(RCX).min.calibre $(OPENROAD) flow/eco.tcl
 
-# FINAL_FROM=droute finishes the detailed route without the post-route repair, to measure what the repair gains
-FINAL_FROM ?= eco
+# The final stage takes the detailed route (FINAL_FROM=droute), since the post-route repair stage (FINAL_FROM=eco)
+# stops in its route with DRT-0206 on the routed database (record "Third routing pass")
+FINAL_FROM ?= droute
 flow-final: flow-$(FINAL_FROM)
 	@$(STAGE) final flow/final.tcl $(COMMON) $(KIT) $(FLOW_OUT)/$(FINAL_FROM).odb -- env FINAL_FROM=$(FINAL_FROM) $(OPENROAD) flow/final.tcl
 
