@@ -106,3 +106,5 @@ Not finished
 
 Detailed routing was still running at round 22 when this record was written, so the post-route repair, GDS
 and a whole sign-off run on this floorplan have no figures yet.
+
+The route was made again with rounds 0 to 20 and finished in the next pass (record "Third routing pass").

@@ -17,6 +17,8 @@ place-6             0a817a8  placement     -0.114              -0.395     +0.059
 route-3 tree        5857d3c  clock tree    +0.025              0          +0.022             not routed  not routed  588,019
 route-3 global      31b7091  global route  -0.881              -23.5      +0.021             25          not routed  not read
 route-3 detail      98f7d30  detail route  not read            not read   not read           25          190         601,626
+route-4             3bf285f  GDS           -3.842              -119.3     -0.047             25          192         616,515
+route-4 repair      3bf285f  repair        -0.647 (estimate)   -1.3       not routed         25          not routed  not read
 ==================  =======  ============  ==================  =========  =================  ==========  ==========  ===============
 
 Placement timing uses ideal clocks, and placement is detailed placement. Overflow is the three-round
@@ -27,5 +29,7 @@ after round 10 of a run that was stopped. route-2 is the same global route with 
 routing, streamed to GDS and timed by sign-off on its extracted parasitics; its DRC figure is the router's
 count. The cell area of the placement runs counts standard cells without taps after repair. route-3 is the three-row floorplan; its tree figures use placement parasitics and propagated
 clocks, and its global-route figures are the repair's own at ss and ff on the routed estimate, before
-antenna repair. Records: "First synthesis and the elastic-buffer depth", "Placement runs", "First routing
-pass", "First sign-off run" and "Second routing pass".
+antenna repair. route-4 is the same global route with detailed routing rounds 0 to 20, signed off whole without
+post-route repair; its setup and hold figures are the sign-off's. route-4 repair is the repair stage's own estimate after its netlist
+repair; its route stopped (DRT-0206). Records: "First synthesis and the elastic-buffer depth", "Placement runs", "First routing
+pass", "First sign-off run", "Second routing pass" and "Third routing pass".

@@ -5,60 +5,62 @@ from ten links, keeps each slice in a slot of its link's 512x32 SRAM, and releas
 eight cycles (10.02 million events a second) to the trigger-algorithm neighbor. It runs on one clock at
 80.16 MHz and is implemented flat in sky130hd with ten `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
-![Placed layout](runs/lra_placed.png)
-
-The picture shows the placed database of run `place-6` (taps left out): receivers in red, writers in light
-red, lanes and position map in blue, framer and monitor in green, scoreboard in purple, release in orange,
-other logic in grey, SRAM macros in light grey. The macros stand unturned in three rows, four banks in the
-south row and three in each of the others.
-
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 1ccf84e: from then on an RTL change needs a
 reason from a report, a review or a failing test, stated in its commit, and CI runs coverage with every
-landing. The bench, coverage, mutants and the placed timing meet their targets. A whole sign-off run on the
-first, quarter-turned floorplan (`route-2`, a three-round route that was never clean) gave a figure for every
-check and failed routing, antenna, DRC, LVS, slack, clocks and electrical; each miss stands in
-`signoff/pending`. That floorplan turned every SRAM pin the wrong way for its layer, so the macros now stand
-unturned in three rows (`place-6`), with a hand-built clock tree that meets the 3.5 ns insertion delay at the
-placement estimate. Its global route keeps 25 overflows in the SRAM pin tiles, and detailed routing was down to
-190 violations after 21 rounds (against 1,728 after round 10 of the first pass) when this was written; the
-post-route repair and a whole sign-off run on it have not finished yet. Figures below name their run; the
-code that made them is that of commit 98f7d30 or earlier, as the runs table gives.
+landing. The macros stand unturned in three rows with a hand-built clock tree. The detailed route of that
+floorplan (`route-4`, rounds 0 to 20) ends with 192 router markers, all in one patch of about 220 by 80 um east
+of the middle macro row, and it was streamed to GDS and signed off whole without the post-route repair: every
+check has a figure, 25 pass, and routing, antenna, drc, lvs, slack and electrical miss, each with a row in
+`signoff/pending`. Setup misses by 3.84 ns at ss on nets that routing made long, which the post-route repair
+stage (`flow/eco.tcl`) is built to mend; on `route-4` that stage repaired the netlist but its route stopped
+(DRT-0206), so the flow finishes from the detailed route. The figures below come from the code of commit
+3bf285f unless their run says otherwise (runs table in `runs/runs.rst`).
+
+![Routed layout](runs/lra_routed.png)
+
+The picture shows the cells of the routed database of run `route-4` (taps and fill left out): receivers in red,
+writers in light red, lanes and position map in blue, framer and monitor in green, scoreboard in purple,
+release in orange, other logic and the clock tree in grey, SRAM macros in light grey.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Events | one every 8 cycles | 8.000 cycles an event | bench `+test=workload` |
-| Release to first beat | at most 6 cycles | 5 cycles | bench `+test=workload` |
-| Bench runs | all pass | 12 of 12, also on the synthesized netlist | sign-off `bench`, `gatesim` (`route-2` run) |
-| Coverage | 90% of lines and branches | passed | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off `mutants` |
+| Events | one every 8 cycles | 8.000 cycles an event | sign-off `bench` (`route-4` run) |
+| Release to first beat | at most 6 cycles | 5 cycles | sign-off `bench` (`route-4` run) |
+| Bench runs | all pass | 15 of 15 items; gate-level 24 of 24 on the synthesized and the final netlist | sign-off `bench`, `gatesim` (`route-4` run) |
+| Coverage | 90% of lines and branches | passed | sign-off `coverage` (`route-4` run) |
+| Mutants | 26 of 30, 14 of 20 in control | passed | sign-off `mutants` (`route-4` run) |
 | Cells | about 36,000 (corrected to about 43,000) | 42,995 at EB_DEPTH 8 | `synth-eb-depth` |
-| Placed setup WNS at ss, 1.60 V, 100 C | within 5% of 12.475 ns (-0.62 ns) | -0.114 ns, ideal clocks | `place-6` |
-| Placed hold WNS at ff | not negative | +0.059 ns, ideal clocks | `place-6` |
 | Utilization | 46% | 46.05% at the floorplan, 47.01% after repair | `place-6` |
 | Outline | 1.4:1 | 1.402:1 | `place-6` |
-| Clock insertion delay at ss | at most 3.5 ns | 2.99 ns at the latest register after the tree (placement estimate), 3.28 ns on the routed estimate of a trial global route; 7.40 ns on the turned floorplan's extracted wires | `route-3`, `route-2` |
-| Port registers against the mean arrival | within 0.5 ns | within 0.28 ns after the tree; 0.770 ns on `route-2` | `route-3`, `route-2` |
+| Clock insertion delay at ss | at most 3.5 ns | 3.51 ns at the latest register on the extracted wires (own check); 1.33 ns at ff | `route-4` |
+| Port registers and clock-pin slew | within the sign-off's limits | pass | sign-off `clocks` (`route-4` run) |
 | Global-route overflow | none | 25, in the SRAM pin tiles | `route-3` |
-| Setup and hold at global route | not negative | -0.881 ns setup at ss, +0.021 ns hold at ff, after repair | `route-3` |
-| Routed setup and hold | not negative | -2.60 ns at ss, -0.19 ns hold at ff (unfinished route) | `route-2` |
-| Max transition | 1.5 ns (ECO 1.0 ns) | 10 misses after repair at global route; 4,240 at ss on `route-2` | `route-3`, `route-2` |
-| Detailed routing, DRC, LVS, antennas | clean | `route-2`: 8,722 router markers, 13 DRC rules, 213 LVS shorts, 120 antenna nets | `route-2` |
-| Static IR drop | 3% a rail | 1.87% (VPWR), 1.83% (VGND) on the turned floorplan's grid | `route-2` |
-| Hold buffers | under 8% of cell area | 0.45% | own check on `route-2` |
+| Detailed routing | clean | 192 router markers, one patch; sign-off `routing`: 173 spacing, 18 met1 shorts, 8 shorts between nets | `route-4` |
+| DRC, LVS | clean | DRC_README; LVS 6 shorts (same patch), SRAM macros as black boxes | `route-4` |
+| Antennas | none over the ratio | 135 nets (worst 596.42 against 400) | `route-4` |
+| Routed setup and hold | not negative | setup -3.842 ns at ss (99 endpoints); hold -0.047 ns at ff (25), -0.003 ns at tt (1) | `route-4` |
+| Max transition and capacitance | 1.5 ns (ECO 1.0 ns) | 3,830 slew and 300 capacitance pins at ss | `route-4` |
+| Static IR drop | 3% a rail | pass | sign-off `ir` (`route-4` run) |
+| Hold buffers | under 8% of cell area | 0.33% (201 cells) | own check on `route-4` |
 
 Open items:
 
-- Detailed routing, the post-route repair, GDS and a whole sign-off run on the three-row floorplan. Until
-  then `signoff/pending` lists the misses of the `route-2` run, and no check has a figure on the new floorplan
-  beyond placement and global routing.
-- The global route keeps 25 overflows where macro faces cut routing tiles; the detailed router is left to
-  resolve them.
-- Setup at global route is -0.881 ns after repair, on the writers' notice crossings and on the enables of
-  the large clock gates, which the tree clocks early.
-- `runs/signoff.csv` has no row yet, so sign-off's `record` check fails until the first whole run on a
-  converged route is recorded.
+- The post-route repair stage: after its netlist repair (setup -0.647 ns and hold +0.027 ns on its estimate), the
+  router's rounds 0 to 2 on the routed database left 736,928 markers and 9,518 nets unconnected, and it stopped
+  with DRT-0206. Until that is mended the setup, hold, slew and capacitance misses of `route-4` stand.
+- The router's patch east of the middle macro row (192 markers, 6 LVS shorts): its cause has not been read.
+- The router stops with DRT-1010 when it reads back some of its own wires; the flow drops the wires of every net
+  with an extended end point before routing a routed database again (`flow/reroute.tcl`), which reroutes about
+  1,600 nets, most at SRAM faces. This is a workaround for a fault of the router, not a fix.
+- Antenna repair after detailed routing is off (each round is one more route on the routed database); the
+  repair at global routing leaves 135 nets over the ratio.
+- The global route keeps 25 overflows where macro faces cut routing tiles.
+- Clock insertion reaches 3.51 ns at ss against 3.5 ns on the unrepaired route.
+- `runs/signoff.csv` has no row yet, so sign-off's `record` check fails until a whole run is made with
+  `--record`.
+- `make signoff` has not been run end to end from a clean checkout; its stages were run one by one.
 - Repair toward 1.0 ns of transition, for the ECO revision, has not been tried on the new floorplan.
 - The SDC cannot hold a pin to 0.5 ns (OpenSTA takes `set_max_transition` on ports, clocks and the design only),
   so the SRAM inputs are held to 0.5 ns only by the flow's run-time copy of the SRAM view, and sign-off holds
@@ -66,7 +68,8 @@ Open items:
 - Placement does not follow the plan's regions: fences per unit stopped global placement (GPL-0304).
 - The locked limits give a planned size of 72,000 cells, twice the requirements' 36,000, so the sign-off size
   bar is looser than the specification's. That row stays in `signoff/pending`.
-- Bench helper code is repeated in `tb/lra_tb.sv`, `tb/four_state_tb.sv` and `tb/scan_shift_tb.sv`.
+- Bench helper code is repeated in `tb/lra_tb.sv`, `tb/four_state_tb.sv` and `tb/scan_shift_tb.sv`, and the
+  prologue of `flow/eco.tcl` repeats that of `flow/groute.tcl`.
 
 ## Building and testing
 
@@ -88,8 +91,8 @@ detailed placement with the floorplan check and its self-test, and runs `signoff
 | `make bench-eb-depth` | the same with `EB_DEPTH` at 8 and at 24 |
 | `make model` | model-checks the slot-ownership protocol with rumur (outside CI, under 2 minutes) |
 | `make flow` | synthesis through detailed placement, with the layout picture |
-| `make flow-routed` | the flow on to scan chains, clock tree, global and detailed routing, post-route repair and GDS |
-| `make signoff` | rebuilds the flow to GDS and its hand-off views, runs the whole sign-off, then the project's own checks |
+| `make flow-routed` | the flow on to scan chains, clock tree, global and detailed routing and GDS (`FINAL_FROM=eco` adds the post-route repair stage, which stops in its route) |
+| `make signoff` | rebuilds the flow to GDS and its hand-off views, runs the whole sign-off, then the project's own checks (`SIGNOFF_ARGS=--record` to record the run) |
 | `make own-checks` | the project's own checks: four-state and scan shift simulations, clock insertion, hold buffers, floorplan |
 | `make flow-redo FLOW_FROM=place` | restarts the flow from one stage |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
