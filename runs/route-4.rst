@@ -28,15 +28,19 @@ Round  Violations  Round  Violations  Round  Violations
 The route took 3 hours 40 minutes. The 192 remaining markers are 171 met1 spacing, 2 met2 spacing and 19 met1
 shorts, all in one patch of about 220 by 80 um at x = 2,515 to 2,740 um, y = 1,105 to 1,181 um, where the
 lanes' output nets (``g_link[*].u_lane.lane_data``) cross the framer's inputs east of the middle macro row.
-One worker held that patch in every round after the tenth, which is why those rounds took 10 to 16 minutes.
+In every round after the tenth, the router's progress lines stood still at one point for about ten minutes,
+most likely on that patch; which worker it was has not been read.
 The cause (pin density of the placement there, or the nets' guides) has not been read yet.
 
 Routed database without post-route repair (``route-4``)
 -------------------------------------------------------
 
 The routed database went to GDS and its views without the post-route repair (``make flow-handoff
-FINAL_FROM=droute``) and was signed off whole (``signoff run signoff/lra.toml -D flow=build/flow-r0n -j 6``,
-without ``--record``). Results:
+FINAL_FROM=droute``, 6 minutes) and was signed off whole (``signoff run signoff/lra.toml -D flow=build/flow-r0n
+-j 8 --record``, 31 minutes). A first run at six jobs without ``--record`` was stopped before drc once the
+post-route repair had failed; its figures up to lvs were the same. The recorded run wrote the first rows of
+``runs/signoff.csv``. It ended "SIGNOFF OPEN lra (not signed off): 23 passed; open: routing, antenna, drc,
+lvs, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record". Results:
 
 =============  ======  ======================================================================================
 Check          Result  Figure
@@ -56,10 +60,11 @@ gatesim,
 power,
 exceptions,
 constrained,
-sdc, mutants
+sdc, mutants,
+goals
 ir             pass    static, fed over the 162 VPWR and 164 VGND pin shapes on met5
-clocks         pass    port registers and clock-pin slew within the limits (the pending row lra:clocks
-                       has nothing left under it)
+clocks         pass    port registers and clock-pin slew within the limits (the pending row
+                       ``lra:clocks`` had nothing left under it and was removed)
 routing        fail    171 met1 and 2 met2 spacing markers, 18 met1 shorts, 8 shorts between nets, all in
                        the one patch above
 antenna        fail    135 nets over the ratio, worst 596.42 against 400 on met2 at ``_53702_/A1``
@@ -69,9 +74,12 @@ slack          fail    setup -3.8416 ns at ss in func (``u_release.notice_crossi
                        of ``u_release.u_snapshot_gate``, 99 of 19,892 endpoints); hold -0.0465 ns at ff
                        (25 endpoints) and -0.0027 ns at tt (1 endpoint), at the lanes' ``read_desync``
                        registers
+drc            fail    m1.2 145 and m2.2 2 in the routing patch; npc.2 15 spread over the die, cause not
+                       read (the flow pads ``conb_1`` before each legalisation); SRAMs as black boxes,
+                       density not checked
+lvs            fail    6 shorts, all in the routing patch; SRAMs as black boxes
+record         n/a     14 figures written to ``runs/signoff.csv``, not compared
 =============  ======  ======================================================================================
-
-DRC_PLACEHOLDER
 
 The worst setup path runs through an ``inv_1`` that drives 0.516 pF with a 6.28 ns slew: a net that routing
 made long, which the repair at global routing had met on its estimate. The flow's own timing of the same
@@ -87,8 +95,8 @@ The router's read-back fault
 ----------------------------
 
 Routing again on a routed database (post-route repair, antenna diodes) stops in round 0 with DRT-1010
-("Unsupported non-orthogonal wire") on nets that the change did not touch. Decoding those nets' wires from the
-database shows only orthogonal segments; the router's own reader builds the slanted segment. The fault is known
+("Unsupported non-orthogonal wire") on nets that the change did not touch. The refused nets whose wires were
+decoded from the database (four) show only orthogonal segments, so the slanted segment is not in the database. The fault is known
 in the router's public issue threads ("Detailled Router complains about 'Non orthogonal Routes' even though
 there aren't any"). Each attempt stops at the first group of workers that meets such a net, so on a trial
 route (two rounds of detailed routing, four threads) a loop that drops the refused nets' wires and routes again

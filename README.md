@@ -12,8 +12,8 @@ reason from a report, a review or a failing test, stated in its commit, and CI r
 landing. The macros stand unturned in three rows with a hand-built clock tree. The detailed route of that
 floorplan (`route-4`, rounds 0 to 20) ends with 192 router markers, all in one patch of about 220 by 80 um east
 of the middle macro row, and it was streamed to GDS and signed off whole without the post-route repair: every
-check has a figure, 25 pass, and routing, antenna, drc, lvs, slack and electrical miss, each with a row in
-`signoff/pending`. Setup misses by 3.84 ns at ss on nets that routing made long, which the post-route repair
+check has a figure, 23 pass, and routing, antenna, drc, lvs, slack and electrical miss, each with a row in
+`signoff/pending`; the run was recorded in `runs/signoff.csv`. Setup misses by 3.84 ns at ss on nets that routing made long, which the post-route repair
 stage (`flow/eco.tcl`) is built to mend; on `route-4` that stage repaired the netlist but its route stopped
 (DRT-0206), so the flow finishes from the detailed route. The figures below come from the code of commit
 3bf285f unless their run says otherwise (runs table in `runs/runs.rst`).
@@ -38,7 +38,7 @@ release in orange, other logic and the clock tree in grey, SRAM macros in light 
 | Port registers and clock-pin slew | within the sign-off's limits | pass | sign-off `clocks` (`route-4` run) |
 | Global-route overflow | none | 25, in the SRAM pin tiles | `route-3` |
 | Detailed routing | clean | 192 router markers, one patch; sign-off `routing`: 173 spacing, 18 met1 shorts, 8 shorts between nets | `route-4` |
-| DRC, LVS | clean | DRC_README; LVS 6 shorts (same patch), SRAM macros as black boxes | `route-4` |
+| DRC, LVS | clean | DRC: m1.2 145 and m2.2 2 (same patch), npc.2 15 across the die; LVS: 6 shorts (same patch); SRAM macros as black boxes | `route-4` |
 | Antennas | none over the ratio | 135 nets (worst 596.42 against 400) | `route-4` |
 | Routed setup and hold | not negative | setup -3.842 ns at ss (99 endpoints); hold -0.047 ns at ff (25), -0.003 ns at tt (1) | `route-4` |
 | Max transition and capacitance | 1.5 ns (ECO 1.0 ns) | 3,830 slew and 300 capacitance pins at ss | `route-4` |
@@ -58,8 +58,8 @@ Open items:
   repair at global routing leaves 135 nets over the ratio.
 - The global route keeps 25 overflows where macro faces cut routing tiles.
 - Clock insertion reaches 3.51 ns at ss against 3.5 ns on the unrepaired route.
-- `runs/signoff.csv` has no row yet, so sign-off's `record` check fails until a whole run is made with
-  `--record`.
+- The 15 npc.2 faults across the die: their cause has not been read, although the flow pads `conb_1` tie
+  cells before each legalisation.
 - `make signoff` has not been run end to end from a clean checkout; its stages were run one by one.
 - Repair toward 1.0 ns of transition, for the ECO revision, has not been tried on the new floorplan.
 - The SDC cannot hold a pin to 0.5 ns (OpenSTA takes `set_max_transition` on ports, clocks and the design only),
