@@ -25,7 +25,9 @@ Round  Violations  Round  Violations  Round  Violations
 6      2,184       13     483         20     192
 =====  ==========  =====  ==========  =====  ==========
 
-The route took 3 hours 40 minutes. The 192 remaining markers are 171 met1 spacing, 2 met2 spacing and 19 met1
+The route took 3 hours 40 minutes. It was made by the stage's earlier form, which went on to a round of
+antenna repair; that process was stopped once it had written the route, and the route was kept as the
+result of the present stage, whose commands up to that point are the same. The 192 remaining markers are 171 met1 spacing, 2 met2 spacing and 19 met1
 shorts, all in one patch of about 220 by 80 um at x = 2,515 to 2,740 um, y = 1,105 to 1,181 um, where the
 lanes' output nets (``g_link[*].u_lane.lane_data``) cross the framer's inputs east of the middle macro row.
 In every round after the tenth, the router's progress lines stood still at one point for about ten minutes,
