@@ -1,8 +1,8 @@
 # Post-route repair
 
 source $::env(FLOW_DIR)/kit.tcl
-source $::env(FLOW_DIR)/rounds.tcl
 source $::env(FLOW_DIR)/reroute.tcl
+source $::env(FLOW_DIR)/abutment.tcl
 set stage_db droute
 source $::env(FLOW_DIR)/clocked.tcl
 
@@ -14,27 +14,35 @@ set stage routed
 set parasitics extracted
 source $::env(FLOW_DIR)/report.tcl
 
-# Note pins, guides and masters before the repair
+# Note pins and masters before the repair
 set before [net_pins]
-set guides [guide_boxes]
 set masters [cell_masters]
 
-# Repair slew, setup and hold on the extracted wires, and place the new cells
+# Protect the detailed route's antenna faults with diodes while every net still has its wires, so that the
+# route of the changed nets starts with them in place
+set antennas [antenna_nets]
+repair_antennas $antenna_diode -ratio_margin 10
+
+# Repair slew, setup and hold on the extracted wires, and place the new cells.
+# The margins are smaller than the placement's, so that few nets change. Hold keeps 50 ps, because sign-off
+# read fast-corner hold 27 ps worse than the flow on the closing route.
+set eco_slew_margin 10
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
 place_changes $masters eco
 
-# Route the changed nets again
-drop_changed_wires $before eco
+# Separate the cell pairs that break npc.2 where they abut
+set separated [fix_abutting $npc_pairs]
+puts "eco: [count_abutting $npc_pairs] listed pairs still abut"
+set changed [drop_changed_wires $before eco]
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/eco.congestion.rpt
-keep_guides $guides
-set_thread_count $route_threads
-route_again $out/reports/eco.drc.rpt $droute_repair_iterations
 
-# Mend the antenna faults that the new wires left
-repair_routed_antennas $out/reports/eco.drc.rpt $antenna_rounds $droute_repair_iterations
-check_antennas -report_file $out/reports/eco.antenna.rpt
-
-write_db $out/eco.odb
+# Route again the nets of the detailed route's markers and antenna faults too
+set markers [marker_nets $out/reports/droute.drc.rpt]
+drop_wires [concat $markers $antennas]
+puts "eco: [llength $markers] nets in markers, [llength $antennas] nets over an antenna ratio"
+write_change $out/eco_placed [concat $changed $markers $antennas] [concat [changed_cells $masters] $separated]

@@ -27,7 +27,7 @@ COMMON := flow/kit.tcl flow/settings.tcl $(LIB_SS) $(LIB_FF) $(TECH_LEF) $(CELL_
 TIMING := flow/parasitics.tcl flow/report.tcl constraints/lra_flow.sdc constraints/lra_clock.tcl constraints/lra_ports.tcl /opt/signoff/sdc.tcl
 KIT := $(SRAM_LIB) $(SRAM_LIB_FAST) $(SRAM_LEF)
 
-.PHONY: flow flow-ci flow-kit flow-redo flow-image flow-notes flow-notes-routed flow-routed flow-extract flow-eco flow-eco-revision flow-eco-gds flow-image-routed flow-views flow-handoff \
+.PHONY: flow flow-ci flow-kit flow-redo flow-image flow-notes flow-notes-routed flow-routed flow-extract flow-eco-repair flow-eco flow-eco-repair-revision flow-eco-route-revision flow-eco-revision flow-eco-gds flow-image-routed flow-views flow-handoff \
 	$(addprefix flow-,$(FLOW_STAGES))
 
 flow: flow-detail flow-image
@@ -93,16 +93,30 @@ flow-extract: flow-droute
 	@$(STAGE) extract flow/extract.tcl $(COMMON) $(KIT) $(RCX).max.calibre $(RCX).min.calibre $(FLOW_OUT)/droute.odb -- \
 		env RCX_MAX=$(RCX).max.calibre RCX_MIN=$(RCX).min.calibre $(OPENROAD) flow/extract.tcl
 
-# Repair the last slew, setup, hold and antenna faults on the extracted wires, and route the changes
-flow-eco: flow-extract
-	@$(STAGE) eco flow/eco.tcl flow/clocked.tcl flow/reroute.tcl flow/rounds.tcl $(COMMON) $(KIT) $(TIMING) \
-		$(FLOW_OUT)/droute.odb $(FLOW_OUT)/droute_slow.spef $(FLOW_OUT)/droute_fast.spef -- $(OPENROAD) flow/eco.tcl
+# Repair the last slew, setup, hold and antenna faults on the extracted wires, and place the new cells
+flow-eco-repair: flow-extract
+	@$(STAGE) eco_repair flow/eco.tcl flow/clocked.tcl flow/reroute.tcl flow/abutment.tcl $(COMMON) $(KIT) $(TIMING) \
+		$(FLOW_OUT)/droute.odb $(FLOW_OUT)/droute_slow.spef $(FLOW_OUT)/droute_fast.spef $(FLOW_OUT)/reports/droute.drc.rpt -- \
+		$(OPENROAD) flow/eco.tcl
 
-# Fill the detailed route. The post-route repair (FINAL_FROM=eco) re-routed 1,621 nets whose route, in seven
-# rounds and three antenna rounds, ended with 720 markers against the detailed route's one (record "Closing flow").
-FINAL_FROM ?= droute
+# Route the changed nets in a session that holds the other nets' wires as fixed shapes, and read the result back
+# into a database. The clock nets stay held unless their pins changed. lra routes every other signal net again,
+# because on the closing route a held route of 589 changed nets stood at about 300 markers east of the middle
+# macro row after 16 rounds (record "Routing on a routed database"); lra_eco routes only the nets near its changes.
+HELD_ROUNDS ?= 20
+HELD := flow/held_route.py flow/held_merge.tcl flow/settings.tcl $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+held_route = env HELD_DEF=$(1).def HELD_NETS=$(1).nets HELD_CELLS=$(1).cells HELD_OUT=$(2).def HELD_DB=$(2).odb \
+	HELD_REPORT=$(3) HELD_RELEASE=$(4) HELD_ROUNDS=$(HELD_ROUNDS) HELD_PASSES=4 HELD_HALO=1 HELD_MARKER_HALO=3 \
+	HELD_THREADS=12 HELD_ANTENNA_ROUNDS=1 sh -c 'python3 flow/held_route.py && $(OPENROAD) flow/held_merge.tcl'
+flow-eco: flow-eco-repair
+	@$(STAGE) eco $(HELD) $(addprefix $(FLOW_OUT)/eco_placed.,def nets cells) -- \
+		$(call held_route,$(FLOW_OUT)/eco_placed,$(FLOW_OUT)/eco,$(FLOW_OUT)/reports/eco.drc.rpt,all)
+
+# Fill the repaired route
+FINAL_FROM ?= eco
 flow-final: flow-$(FINAL_FROM)
-	@$(STAGE) final flow/final.tcl $(COMMON) $(KIT) $(FLOW_OUT)/$(FINAL_FROM).odb -- env FINAL_FROM=$(FINAL_FROM) $(OPENROAD) flow/final.tcl
+	@$(STAGE) final flow/final.tcl $(COMMON) $(KIT) $(FLOW_OUT)/$(FINAL_FROM).odb -- \
+		env FINAL_FROM=$(FINAL_FROM) FINAL_TO=final $(OPENROAD) flow/final.tcl
 
 # Stream the routed layout with the cells' and the SRAMs' layouts
 LAYOUT_TECH := /opt/orfs/flow/platforms/sky130hd/sky130hd.lyt
@@ -118,12 +132,22 @@ flow-image-routed: flow-final
 
 flow-routed: flow-gds flow-image-routed
 
-# Production revision: repair the base's final database to the production limits, and stream its layout
-flow-eco-revision: flow-views
-	@mkdir -p $(FLOW_OUT)/eco
-	@$(STAGE) lra_eco eco/lra_eco.tcl flow/reroute.tcl flow/rounds.tcl $(COMMON) $(KIT) $(TIMING) constraints/lra_eco_flow.sdc \
-		$(FLOW_OUT)/final.odb $(FLOW_OUT)/views/lra_ss.spef $(FLOW_OUT)/views/lra_ff.spef -- \
-		env ECO_SDC=constraints/lra_eco_flow.sdc $(OPENROAD) eco/lra_eco.tcl
+# Production revision: repair the base's final database to the production limits, route the changed nets
+# around the held wires, fill, and stream its layout
+ECO_OUT := $(FLOW_OUT)/eco
+flow-eco-repair-revision: flow-views
+	@mkdir -p $(ECO_OUT)
+	@$(STAGE) lra_eco_repair eco/lra_eco.tcl flow/clocked.tcl flow/reroute.tcl flow/abutment.tcl $(COMMON) $(KIT) $(TIMING) \
+		constraints/lra_eco_flow.sdc $(FLOW_OUT)/final.odb $(FLOW_OUT)/views/lra_ss.spef $(FLOW_OUT)/views/lra_ff.spef -- \
+		env FLOW_SDC=constraints/lra_eco_flow.sdc $(OPENROAD) eco/lra_eco.tcl
+
+flow-eco-route-revision: flow-eco-repair-revision
+	@$(STAGE) lra_eco_route $(HELD) $(addprefix $(ECO_OUT)/lra_eco_placed.,def nets cells) -- \
+		$(call held_route,$(ECO_OUT)/lra_eco_placed,$(ECO_OUT)/lra_eco_routed,$(FLOW_OUT)/reports/lra_eco.drc.rpt,changed)
+
+flow-eco-revision: flow-eco-route-revision
+	@$(STAGE) lra_eco flow/final.tcl $(COMMON) $(KIT) $(ECO_OUT)/lra_eco_routed.odb -- \
+		env FINAL_FROM=eco/lra_eco_routed FINAL_TO=eco/lra_eco $(OPENROAD) flow/final.tcl
 
 flow-eco-gds: flow-eco-revision
 	@$(STAGE) lra_eco_gds flow/gds.py $(LAYOUT_TECH) $(FLOW_OUT)/eco/lra_eco.def $(CELL_GDS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) -- \
@@ -140,7 +164,7 @@ REV_SDC_lra_eco := constraints/lra_eco_func.sdc constraints/lra_eco_shift.sdc
 
 # Files handed off beside the SDC: what it sources, and the ECO script
 REV_FILES_lra := constraints/lra_clock.tcl constraints/lra_ports.tcl
-REV_FILES_lra_eco := $(REV_SDC_lra) $(REV_FILES_lra) eco/lra_eco.tcl
+REV_FILES_lra_eco := $(REV_SDC_lra) $(REV_FILES_lra) eco/lra_eco.tcl flow/reroute.tcl flow/abutment.tcl flow/held_route.py flow/held_merge.tcl
 rev_constraints = $(filter constraints/%,$(REV_FILES_$(1)))
 
 # Rules that write each revision's database, DEF, netlist and GDS. Set one empty on the command line to hand

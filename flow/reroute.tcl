@@ -38,8 +38,11 @@ proc place_changes {masters tag} {
         }
     }
     puts "$tag: [llength $locked] cells held, [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added"
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    # Pad and2_0 only while the changed cells are legalised, since the placement stages did not pad it and
+    # the placement check would fail on every held one that abuts a neighbour
+    set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
     detailed_placement
+    set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 0 -right 0
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
@@ -49,117 +52,77 @@ proc place_changes {masters tag} {
 # Drop the wires of every net whose pins changed or moved
 proc drop_changed_wires {before tag} {
     set after [net_pins]
-    set changed 0
+    set changed {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial]} continue
         set name [$net getName]
         if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-            incr changed
+            lappend changed $name
         }
     }
-    puts "$tag: $changed nets changed"
+    puts "$tag: [llength $changed] nets changed"
+    return $changed
 }
 
-# Note every signal net's guides
-proc guide_boxes {} {
-    set guides [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        set boxes {}
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            set via [$guide getViaLayer]
-            lappend boxes [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
-                [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm] [$guide isJumper]]
+# Name the cells that were added or took another master
+proc changed_cells {masters} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend cells $name
         }
-        dict set guides [$net getName] [lsort $boxes]
     }
-    return $guides
+    return $cells
 }
 
-# Give back the old guides to every net that kept its wires.
-# The incremental global route also routes again every net that repair only tried and then restored, and its new
-# guides no longer hold the kept wires, so the detailed router finds pins outside the guides and leaves them open.
-proc keep_guides {before} {
+# Name the nets in a detailed router's marker report
+proc marker_nets {report} {
+    set nets {}
+    set handle [open $report]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source $sources {
+                if {[string match net:* $source]} { lappend nets [string range $source 4 end] }
+            }
+        }
+    }
+    close $handle
+    return [lsort -unique $nets]
+}
+
+# Name the nets over an antenna ratio
+proc antenna_nets {} {
+    set report [file join $::out reports antenna_nets.rpt]
+    check_antennas -report_file $report
+    set nets {}
+    set handle [open $report]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^Net: (\S+)$} $line -> name]} { lappend nets $name }
+    }
+    close $handle
+    return $nets
+}
+
+# Drop the wires of the named nets
+proc drop_wires {names} {
     set block [ord::get_db_block]
-    set tech [ord::get_db_tech]
-    set restored 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        set name [$net getName]
-        if {![dict exists $before $name]} continue
-        set old [dict get $before $name]
-        set boxes {}
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            set via [$guide getViaLayer]
-            lappend boxes [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
-                [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm] [$guide isJumper]]
-        }
-        if {[lsort $boxes] eq $old} continue
-        foreach guide [$net getGuides] {
-            odb::dbGuide_destroy $guide
-        }
-        foreach entry $old {
-            lassign $entry layer via x0 y0 x1 y1 term jumper
-            set guide [odb::dbGuide_create $net [$tech findLayer $layer] [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}] \
-                [odb::Rect_new $x0 $y0 $x1 $y1] 0]
-            $guide setIsConnectedToTerm $term
-            $guide setIsJumper $jumper
-        }
-        incr restored
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "reroute: net $name is not in the database" }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    puts "reroute: old guides given back to $restored nets that kept their wires"
-    return $restored
 }
 
-# Route, and retry without the wires of any net that the router refuses.
-# The router stopped with DRT-1010 ("unsupported non-orthogonal wire") at SRAM pin faces when the same session had
-# extracted the route, which rewrites wires there; extraction now runs in a session of its own. A refused net
-# still loses its wires and is routed again, at most twenty times, and each is named in the log.
-proc route_again {report iterations} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= 20} {incr attempt} {
-        utl::redirectStringBegin
-        set failed [catch {detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1} message]
-        set text [utl::redirectStringEnd]
-        set refused {}
-        foreach line [split $text "\n"] {
-            if {[regexp {^\[ERROR DRT-1010\] (.*) on net (\S+)$} $line -> what name]} {
-                puts "reroute: attempt $attempt, DRT-1010 refused $what on net $name"
-                lappend refused $name
-            } else {
-                puts $line
-            }
-        }
-        if {!$failed} {
-            return
-        }
-        if {[llength $refused] == 0} {
-            error "reroute: detailed_route failed: $message"
-        }
-        set refused [lsort -unique $refused]
-        foreach name $refused {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                error "reroute: refused net $name is not in the database"
-            }
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        puts "reroute: attempt $attempt, wires of [llength $refused] refused nets dropped, routing again"
-    }
-    error "reroute: detailed_route still refused wires after twenty attempts"
-}
-
-# Repair antennas with diodes and route the changed nets, for at most the given rounds
-proc repair_routed_antennas {report rounds iterations} {
-    set round 0
-    while {[check_antennas] && $round < $rounds} {
-        incr round
-        repair_antennas $::antenna_diode -ratio_margin 10
-        route_again $report $iterations
-    }
+# Write the placed change for the routing session: its DEF, the nets to route and the changed cells
+proc write_change {path nets cells} {
+    write_def $path.def
+    set handle [open $path.nets w]
+    puts $handle [join [lsort -unique $nets] "\n"]
+    close $handle
+    set handle [open $path.cells w]
+    puts $handle [join [lsort -unique $cells] "\n"]
+    close $handle
+    puts "reroute: [llength [lsort -unique $nets]] nets to route, [llength [lsort -unique $cells]] cells changed"
 }

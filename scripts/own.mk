@@ -38,7 +38,7 @@ OWN_SPEF_ff = $(OWN_SPEF_FF)
 OWN_CHECKS := own-four-state own-scan-shift own-clock own-sram-slew own-hold-buffers
 OWN_CLOCK_RUNS := func:ss func:ff shift:ss shift:ff
 OWN_SRAM_MASTER := sky130_sram_2kbyte_1rw1r_32x512_8
-OWN_SRAM_SLEW = $(OWN_VIEWS) OWN_ODB=$(OWN_ODB) OWN_CELL_LIB=$(OWN_LIB_ss) OWN_SRAM_MACROS=$(OWN_SRAM_MACROS)
+OWN_SRAM_SLEW = $(OWN_VIEWS) OWN_ODB=$(OWN_ODB) OWN_CORNER=ss OWN_CELL_LIB=$(OWN_LIB_ss) OWN_SRAM_MACROS=$(OWN_SRAM_MACROS)
 
 .PHONY: own-checks own-floorplan $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
 
@@ -118,7 +118,29 @@ own-clock:
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN_CLOCK FAIL:$$failed"; exit 1; fi; echo "OWN_CLOCK PASS: $(OWN_CLOCK_RUNS)"
 
-# Expect a failure under a 1 ps insertion limit, and under a 1 ps clock-path transition limit
+# Copy the slow corner's SPEF without the net that the clock port's first load drives (remove), or with
+# that net's resistors cut after the first (truncate). Arguments: remove or truncate, output SPEF.
+OWN_CLOCK_PORT ?= clk
+define own_clock_spef_fault
+awk -v mode=$(1) -v port=$(OWN_CLOCK_PORT) ' \
+	FNR == NR && $$1 == "*D_NET" { source = 0 } \
+	FNR == NR && $$1 == "*P" && $$2 == port { source = 1 } \
+	FNR == NR && source && $$1 == "*I" && $$3 == "I" && root == "" { split($$2, field, ":"); root = field[1] } \
+	FNR == NR { next } \
+	$$1 == "*D_NET" { inside = 1; target = 0; resistors = 0; kept = 0; block = "" } \
+	!inside { print; next } \
+	$$1 == "*I" && $$3 == "O" && index($$2, root ":") == 1 { target = 1 } \
+	$$1 == "*RES" { resistors = 1 } \
+	mode == "truncate" && target && resistors && $$1 != "*RES" && $$1 != "*END" && kept++ > 0 { next } \
+	{ block = block $$0 "\n" } \
+	$$1 == "*END" { inside = 0; if (target) { cut++; if (mode == "remove") next }; printf "%s", block } \
+	END { if (cut != 1) { print "no single net driven by the first load of port " port > "/dev/stderr"; exit 1 } \
+		print "own-clock-selftest: " mode " the net driven by " root ", the first load of port " port > "/dev/stderr" }' \
+	$(OWN_SPEF_SS) $(OWN_SPEF_SS) > $(2)
+endef
+
+# Expect a failure under a 1 ps insertion limit, under a 1 ps clock-path transition limit, and on a SPEF whose
+# clock root net is removed or truncated
 own-clock-selftest:
 	@mkdir -p $(OWN_BUILD)/selftest
 	@printf 'source [file normalize constraints/lra_func.sdc]\nset_max_transition -clock_path 0.001 [get_clocks clk]\n' \
@@ -136,7 +158,19 @@ own-clock-selftest:
 		grep -q ' slew .* ns at ' $(OWN_BUILD)/selftest/clock_slew.log || \
 		{ tail -5 $(OWN_BUILD)/selftest/clock_slew.log; echo "OWN_CLOCK_SELFTEST FAIL: no clock slew failure"; exit 1; }
 	@grep -h -E 'insertion delay .*, over|clock tree pins, worst' $(OWN_BUILD)/selftest/clock_insertion.log $(OWN_BUILD)/selftest/clock_slew.log
-	@echo "OWN_CLOCK_SELFTEST PASS: the check fails under a 1 ps insertion limit and a 1 ps clock slew limit"
+	@for fault in remove truncate; do \
+		spef=$(OWN_BUILD)/selftest/clock_$$fault.spef; log=$(OWN_BUILD)/selftest/clock_$$fault.log; \
+		case $$fault in remove) expected='has no parasitics';; truncate) expected='has partial parasitics';; esac; \
+		$(call own_clock_spef_fault,$$fault,$$spef) || { rm -f $$spef; echo "OWN_CLOCK_SELFTEST FAIL: no SPEF with a $$fault fault"; exit 1; }; \
+		$(OWN_VIEWS) OWN_ODB=$(OWN_ODB) OWN_MODE=func OWN_CORNER=ss OWN_SDC=constraints/lra_func.sdc OWN_CELL_LIB=$(OWN_LIB_ss) \
+			OWN_SPEF=$$spef OWN_REPORTS=$(OWN_BUILD)/selftest OWN_INSERTION_LIMIT_NS=$(OWN_INSERTION_LIMIT_NS) \
+			$(OWN_OPENROAD) scripts/own_clock.tcl > $$log 2>&1; \
+		rm -f $$spef; \
+		grep -q '^OWN_CLOCK FAIL: .*, insertion delay not measured' $$log && grep -q "clock net of .* $$expected" $$log || \
+			{ tail -5 $$log; echo "OWN_CLOCK_SELFTEST FAIL: no parasitics failure on the $$fault fault"; exit 1; }; \
+		grep -h -E "clock net of .* $$expected|^OWN_CLOCK FAIL" $$log; \
+	done
+	@echo "OWN_CLOCK_SELFTEST PASS: the check fails under a 1 ps insertion limit, a 1 ps clock slew limit, and on a SPEF without the clock root net or with that net truncated"
 
 # Slew at the data, address, mask and control inputs of every SRAM in func at ss
 own-sram-slew:

@@ -1,77 +1,47 @@
 # Clock insertion delay and clock slew
 
-fconfigure stdout -buffering line
 set mode $::env(OWN_MODE)
-set corner $::env(OWN_CORNER)
 set limit_ns $::env(OWN_INSERTION_LIMIT_NS)
-set tag "own_clock: $mode $corner:"
-set start [clock seconds]
+set tag "own_clock: $mode $::env(OWN_CORNER):"
+set failure "OWN_CLOCK FAIL: $mode $::env(OWN_CORNER),"
 set failures 0
+source [file join [file dirname [info script]] own_setup.tcl]
 
-# Print a step with the seconds since the start
-proc progress {text} {
-    puts "$::tag $text ([expr {[clock seconds] - $::start}] s)"
-}
-
-# Stop with a failure on any missing input
-proc require {path what} {
-    if {$path eq "" || ![file exists $path]} {
-        puts "$::tag missing $what ($path)"
-        puts "OWN_CLOCK FAIL: $::mode $::corner, missing $what"
-        exit 1
+# Check that every net of the clock network has complete parasitics, before any figure is read from them.
+# The timer's clock network includes the outputs of the tree's dummy loads, which have no net, so those are left out.
+if {$parasitics eq "extracted parasitics"} {
+    set clock_drivers {}
+    foreach clock [all_clocks] {
+        lappend clock_drivers {*}[get_property $clock sources]
     }
-}
-foreach {name what} {OWN_ODB database OWN_SDC constraints OWN_CELL_LIB "cell Liberty" OWN_SRAM_LIB "SRAM Liberty"
-                     OWN_TECH_LEF "technology LEF" OWN_CELL_LEF "cell LEF" OWN_SRAM_LEF "SRAM LEF"} {
-    require $::env($name) $what
-}
-
-# Read the layout and one corner's views
-read_lef $::env(OWN_TECH_LEF)
-read_lef $::env(OWN_CELL_LEF)
-read_lef $::env(OWN_SRAM_LEF)
-read_liberty $::env(OWN_CELL_LIB)
-read_liberty $::env(OWN_SRAM_LIB)
-read_db $::env(OWN_ODB)
-progress "read $::env(OWN_ODB) with [file tail $::env(OWN_CELL_LIB)]"
-
-# Record clock-path slew limits while the SDC is read, since the timer keeps no query for them
-set clock_slew_limits {}
-rename set_max_transition own_sdc_set_max_transition
-proc set_max_transition {args} {
-    if {"-clock_path" in $args} {
-        set values [lsearch -all -inline -regexp $args {^[0-9.eE+-]+$}]
-        lappend ::clock_slew_limits {*}$values
-    }
-    uplevel 1 [list own_sdc_set_max_transition {*}$args]
-}
-read_sdc $::env(OWN_SDC)
-rename set_max_transition {}
-rename own_sdc_set_max_transition set_max_transition
-set_propagated_clock [all_clocks]
-progress "read [file tail $::env(OWN_SDC)], clocks [get_full_name [all_clocks]], propagated"
-
-# Annotate parasitics, or estimate them from placement when no SPEF is given.
-# A routed database without a SPEF fails, because an estimate misses the routed clock wires.
-if {$::env(OWN_SPEF) ne ""} {
-    require $::env(OWN_SPEF) "SPEF of corner $corner"
-    progress "reading $::env(OWN_SPEF)"
-    read_spef $::env(OWN_SPEF)
-    progress "annotated $::env(OWN_SPEF)"
-    set parasitics "extracted"
-} else {
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getWire] ne "NULL"} {
-            puts "$tag net [$net getName] is routed, but no SPEF of corner $corner is given"
-            puts "OWN_CLOCK FAIL: $mode $corner, routed database without extracted parasitics"
-            exit 1
+    foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+        if {[sta::is_clock $pin] && [[sta::sta_to_db_pin $pin] getNet] ne "NULL"} {
+            lappend clock_drivers $pin
         }
     }
-    source $::env(OWN_FLOW_SETTINGS)
-    source $::env(OWN_FLOW_PARASITICS)
-    estimate_parasitics -placement
-    puts "$tag note: unrouted database, parasitics estimated from placement"
-    set parasitics "estimated"
+    set missing_nets 0
+    set partial_nets 0
+    foreach driver $clock_drivers {
+        set name [get_full_name $driver]
+        if {[info exists unannotated($name)]} {
+            incr missing_nets
+            if {$missing_nets <= 5} { puts "$tag clock net of $name has no parasitics" }
+        } elseif {[info exists partial($name)]} {
+            incr partial_nets
+            if {$partial_nets <= 5} {
+                puts "$tag clock net of $name has partial parasitics, [llength $partial($name)] pins off its network,\
+                      first [lindex $partial($name) 0]"
+            }
+        }
+    }
+    progress "[llength $clock_drivers] clock nets, $missing_nets without parasitics, $partial_nets with partial parasitics"
+    if {[llength $clock_drivers] == 0} {
+        stop "no clock net found"
+    }
+    if {$missing_nets || $partial_nets || $spef_warnings} {
+        stop "$missing_nets clock nets without parasitics, $partial_nets with partial parasitics and $spef_warnings read_spef\
+              warnings in [file tail $::env(OWN_SPEF)], insertion delay not measured"
+    }
 }
 
 # Check insertion delay at every register and macro clock pin.
@@ -116,7 +86,7 @@ if {$readings != 2 * [llength [all_clocks]]} {
     incr failures
 }
 if {$worst_latency eq ""} { set worst_latency "unknown" }
-set summary "insertion delay up to $worst_latency ns (limit $limit_ns ns, $parasitics parasitics)"
+set summary "insertion delay up to $worst_latency ns (limit $limit_ns ns, $parasitics)"
 
 # Check slew on every pin of the clock tree when the constraints limit it there
 if {[llength $clock_slew_limits] == 0} {

@@ -1,30 +1,12 @@
 # SRAM input slew
 
-fconfigure stdout -buffering line
 set limit_ns $::env(OWN_SRAM_SLEW_LIMIT_NS)
 set expected_macros $::env(OWN_SRAM_MACROS)
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set tag "own_sram_slew:"
-set start [clock seconds]
+set failure "OWN_SRAM_SLEW FAIL:"
 set failures 0
-
-# Print a step with the seconds since the start
-proc progress {text} {
-    puts "$::tag $text ([expr {[clock seconds] - $::start}] s)"
-}
-
-# Stop with a failure on any missing input
-proc require {path what} {
-    if {$path eq "" || ![file exists $path]} {
-        puts "$::tag missing $what ($path)"
-        puts "OWN_SRAM_SLEW FAIL: missing $what"
-        exit 1
-    }
-}
-foreach {name what} {OWN_ODB database OWN_SDC constraints OWN_CELL_LIB "cell Liberty" OWN_SRAM_LIB "SRAM Liberty"
-                     OWN_TECH_LEF "technology LEF" OWN_CELL_LEF "cell LEF" OWN_SRAM_LEF "SRAM LEF"} {
-    require $::env($name) $what
-}
+source [file join [file dirname [info script]] own_setup.tcl]
 
 # Take the slew range of the SRAM view's tables and its default limit from the Liberty file
 set fp [open $::env(OWN_SRAM_LIB)]
@@ -40,47 +22,11 @@ foreach {-> body} [regexp -all -inline {lu_table_template\s*\(\s*\w+\s*\)\s*\{([
     }
 }
 if {[llength $table_slews] == 0 || ![regexp {default_max_transition\s*:\s*([0-9.eE+-]+)} $liberty -> view_limit]} {
-    puts "OWN_SRAM_SLEW FAIL: no transition table index or default_max_transition in $::env(OWN_SRAM_LIB)"
-    exit 1
+    stop "no transition table index or default_max_transition in $::env(OWN_SRAM_LIB)"
 }
 set table_end [tcl::mathfunc::max {*}$table_slews]
 set extrapolation "the SRAM view's input-slew tables stop at $table_end ns, so SRAM timing at these pins is extrapolated"
 progress "[file tail $::env(OWN_SRAM_LIB)]: tables up to $table_end ns of input slew, default_max_transition $view_limit ns"
-
-# Read the layout and the slow corner's views
-read_lef $::env(OWN_TECH_LEF)
-read_lef $::env(OWN_CELL_LEF)
-read_lef $::env(OWN_SRAM_LEF)
-read_liberty $::env(OWN_CELL_LIB)
-read_liberty $::env(OWN_SRAM_LIB)
-read_db $::env(OWN_ODB)
-progress "read $::env(OWN_ODB) with [file tail $::env(OWN_CELL_LIB)]"
-
-read_sdc $::env(OWN_SDC)
-set_propagated_clock [all_clocks]
-progress "read [file tail $::env(OWN_SDC)], clocks [get_full_name [all_clocks]], propagated"
-
-# Annotate parasitics, or estimate them from placement when no SPEF is given.
-# A routed database without a SPEF fails, because an estimate misses the routed wires.
-if {$::env(OWN_SPEF) ne ""} {
-    require $::env(OWN_SPEF) SPEF
-    progress "reading $::env(OWN_SPEF)"
-    read_spef $::env(OWN_SPEF)
-    set parasitics "extracted parasitics"
-} else {
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getWire] ne "NULL"} {
-            puts "$tag net [$net getName] is routed, but no SPEF is given"
-            puts "OWN_SRAM_SLEW FAIL: routed database without extracted parasitics"
-            exit 1
-        }
-    }
-    source $::env(OWN_FLOW_SETTINGS)
-    source $::env(OWN_FLOW_PARASITICS)
-    estimate_parasitics -placement
-    puts "$tag note: unrouted database, parasitics estimated from placement"
-    set parasitics "placement parasitics"
-}
 
 # List the checked inputs of one macro, leaving clk0 and clk1 to the clock check
 set checked_names {csb0 web0 csb1}
@@ -98,8 +44,7 @@ if {[llength $macros] != $expected_macros} {
     incr failures
 }
 if {[llength $macros] == 0} {
-    puts "OWN_SRAM_SLEW FAIL: no SRAM macro in $::env(OWN_ODB)"
-    exit 1
+    stop "no SRAM macro in $::env(OWN_ODB)"
 }
 set pins {}
 set missing 0
@@ -126,25 +71,25 @@ foreach macro $macros {
 incr failures $missing
 progress "[llength $pins] data, address, mask and control pins on [llength $macros] macros"
 
-# Check that the SPEF covers the net of every checked pin
-if {$::env(OWN_SPEF) ne ""} {
-    sta::redirect_string_begin
-    report_parasitic_annotation -report_unannotated
-    set annotation [sta::redirect_string_end]
-    foreach line [split $annotation "\n"] {
-        set unannotated([string map {\\ ""} [string trim $line]]) 1
-    }
+# Check that the SPEF covers the net of every checked pin in full
+if {$parasitics eq "extracted parasitics"} {
     set uncovered 0
     foreach pin $pins {
         foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
-            if {[info exists unannotated([string map {\\ ""} [get_full_name $driver]])]} {
-                incr uncovered
-                if {$uncovered <= 5} { puts "$tag [get_full_name $pin]: no parasitics for its driver [get_full_name $driver]" }
+            set name [get_full_name $driver]
+            if {[info exists unannotated($name)]} {
+                set gap "no parasitics"
+            } elseif {[info exists partial($name)]} {
+                set gap "partial parasitics"
+            } else {
+                continue
             }
+            incr uncovered
+            if {$uncovered <= 5} { puts "$tag [get_full_name $pin]: $gap for its driver $name" }
         }
     }
-    progress "annotated $::env(OWN_SPEF), $uncovered SRAM inputs on nets without parasitics"
-    if {$uncovered} { incr failures }
+    progress "$uncovered SRAM inputs on nets without complete parasitics, $spef_warnings read_spef warnings"
+    if {$uncovered || $spef_warnings} { incr failures }
 }
 
 # Read the slew at each pin, the worse of rise and fall
@@ -226,6 +171,9 @@ if {[llength $readings] == 0} {
 set summary "[llength $readings] pins on [llength $macros] macros, $parasitics, worst $worst, $over over $limit_ns ns"
 if {$unconnected} { append summary ", $unconnected not connected or not driven once" }
 if {$missing} { append summary ", $missing missing or unknown" }
+if {$parasitics eq "extracted parasitics" && ($uncovered || $spef_warnings)} {
+    append summary ", $uncovered on nets without complete parasitics, $spef_warnings read_spef warnings"
+}
 append summary ", $extrapolated beyond the view's $table_end ns tables"
 
 progress "done"

@@ -1,0 +1,287 @@
+# Routing of changed nets around held wires
+#
+# The detailed router moves the wires of nets that it was not asked to route, clock trunks among them, and
+# neither a FIXED wire type nor dont_touch stops it. This session reads the design from DEF, turns the wires
+# of every net that keeps its route into special wiring, which the router treats as fixed shapes, routes the
+# remaining nets, and splices the routed nets into the original DEF, where the held nets keep their own wiring.
+
+import os
+import re
+import subprocess
+import sys
+import time
+
+env = os.environ
+start = time.time()
+
+
+def log(message):
+    print(f"held_route: {message} ({time.time() - start:.0f} s)", flush=True)
+
+
+# Split a DEF into its text before NETS, the NETS entries by name, and its text after
+def def_sections(path):
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    head = lines.index(next(line for line in lines if line.startswith("NETS ")))
+    tail = lines.index("END NETS")
+    entries = {}
+    order = []
+    name = None
+    for line in lines[head + 1:tail]:
+        if line.startswith("    - "):
+            name = line.split()[1]
+            order.append(name)
+            entries[name] = [line]
+        else:
+            entries[name].append(line)
+    return lines[:head], order, entries, lines[tail + 1:]
+
+
+# Read patch rectangles, which the wire path iterator does not return
+def patch_rects(entries, names):
+    pattern = re.compile(r"(?:ROUTED|NEW) (\S+) \( (-?\d+) (-?\d+)(?: -?\d+)? \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
+    rects = {}
+    for name in names:
+        for line in entries[name]:
+            match = pattern.search(line)
+            if match:
+                layer, x, y, x0, y0, x1, y1 = match.groups()
+                x, y = int(x), int(y)
+                rects.setdefault(name, []).append((layer, x + int(x0), y + int(y0), x + int(x1), y + int(y1)))
+    return rects
+
+
+# Route the nets again, adding the held nets that the router's markers name, for a few passes
+def drive():
+    with open(env["HELD_NETS"]) as handle:
+        nets = set(handle.read().split())
+    passes = 1 if env["HELD_RELEASE"] == "all" else int(env["HELD_PASSES"])
+    for number in range(1, passes + 1):
+        listing = f"{env['HELD_OUT']}.pass{number}.nets"
+        with open(listing, "w") as handle:
+            handle.write("\n".join(sorted(nets)) + "\n")
+        log(f"pass {number}: routing {len(nets)} nets")
+        command = ["openroad", "-python", "-no_init", "-exit", sys.argv[0]]
+        result = subprocess.run(command, env=dict(env, HELD_PASS_NETS=listing))
+        if result.returncode != 0:
+            sys.exit(f"held_route: pass {number} failed with exit code {result.returncode}")
+        with open(env["HELD_REPORT"]) as handle:
+            marked = set()
+            markers = []
+            for line in handle:
+                match = re.match(r"\s*srcs:(.*)", line)
+                if match:
+                    marked |= {source[4:] for source in match.group(1).split() if source.startswith("net:")}
+                match = re.match(r"\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", line)
+                if match:
+                    markers.append(" ".join(match.groups()))
+        with open(f"{listing}.clock") as handle:
+            clock = set(handle.read().split())
+        with open(f"{listing}.routed") as handle:
+            routed = set(handle.read().split())
+        released = marked - routed - clock
+        log(f"pass {number}: {len(markers)} markers, {len(released)} held nets among their sources")
+        if not markers:
+            return
+        nets = routed | released
+        boxes = f"{env['HELD_OUT']}.pass{number + 1}.markers"
+        with open(boxes, "w") as handle:
+            handle.write("\n".join(markers) + "\n")
+        env["HELD_PASS_MARKERS"] = boxes
+    log(f"markers remain after {passes} passes")
+
+
+if "HELD_PASS_NETS" not in env:
+    drive()
+    sys.exit(0)
+
+import odb
+from openroad import Design, Tech
+
+# Read the design
+tech = Tech()
+for lef in ("TECH_LEF", "CELL_LEF", "SRAM_LEF"):
+    tech.readLef(env[lef])
+design = Design(tech)
+design.readDef(env["HELD_DEF"])
+block = design.getBlock()
+db_tech = block.getTech()
+design.evalTclString(f"source {env['FLOW_DIR']}/settings.tcl")
+log(f"read {env['HELD_DEF']}")
+
+# Collect the nets to route and the cells that were added, resized or moved
+with open(env["HELD_PASS_NETS"]) as handle:
+    routed = set(handle.read().split())
+with open(env["HELD_CELLS"]) as handle:
+    changed_cells = handle.read().split()
+boxes = []
+for name in changed_cells:
+    inst = block.findInst(name)
+    if inst is None:
+        sys.exit(f"held_route: changed cell {name} is not in the design")
+    box = inst.getBBox()
+    boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+for name in routed:
+    if block.findNet(name) is None:
+        sys.exit(f"held_route: net {name} is not in the design")
+
+
+# Shapes of a net's wire: segments and vias from the path iterator, with the layer of each
+def wire_shapes(wire):
+    iterator = odb.dbWirePathItr()
+    iterator.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    shapes = []
+    while iterator.getNextPath(path):
+        while iterator.getNextShape(shape):
+            item = shape.shape
+            if item.isVia():
+                via = item.getTechVia() or item.getVia()
+                x, y = item.getViaXY()
+                shapes.append(("via", via, x, y, item.getBox()))
+            else:
+                box = item.getBox()
+                shapes.append(("segment", shape.layer, box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return shapes
+
+
+# Index the changed cells' boxes in bins, so that each shape is tested against its neighbours only
+def bin_index(boxes, size):
+    bins = {}
+    for box in boxes:
+        for column in range(box[0] // size, box[2] // size + 1):
+            for row in range(box[1] // size, box[3] // size + 1):
+                bins.setdefault((column, row), []).append(box)
+    return bins
+
+
+def near(bins, size, x0, y0, x1, y1):
+    for column in range(x0 // size, x1 // size + 1):
+        for row in range(y0 // size, y1 // size + 1):
+            for box in bins.get((column, row), ()):
+                if box[0] < x1 and x0 < box[2] and box[1] < y1 and y0 < box[3]:
+                    return True
+    return False
+
+
+# Route again every held net with metal 1 over or beside a changed cell, where a new pin may lie under it or
+# its access may need the track. Clock nets are held unless named, so that the tree keeps its wires.
+low_layers = {"li1", "met1"}
+halo = int(float(env["HELD_HALO"]) * block.getDbUnitsPerMicron())
+boxes = [(x0 - halo, y0 - halo, x1 + halo, y1 + halo) for x0, y0, x1, y1 in boxes]
+bin_size = 10 * block.getDbUnitsPerMicron()
+bins = bin_index(boxes, bin_size)
+
+# Free the nets on any layer near the last pass's markers, so that the router can move them there too
+marker_bins = {}
+if "HELD_PASS_MARKERS" in env:
+    units = block.getDbUnitsPerMicron()
+    reach = float(env["HELD_MARKER_HALO"])
+    with open(env["HELD_PASS_MARKERS"]) as handle:
+        marker_boxes = [tuple(int((float(value) + sign * reach) * units) for value, sign in zip(line.split(), (-1, -1, 1, 1)))
+                        for line in handle if line.strip()]
+    marker_bins = bin_index(marker_boxes, bin_size)
+    log(f"{len(marker_boxes)} marker boxes from the last pass, widened by {reach} um")
+held = {}
+clock = []
+crossing = 0
+nearby = 0
+for net in block.getNets():
+    if net.isSpecial() or net.getWire() is None:
+        continue
+    name = net.getName()
+    shapes = wire_shapes(net.getWire())
+    if net.getSigType() == "CLOCK":
+        clock.append(name)
+    if env["HELD_RELEASE"] == "all" and net.getSigType() != "CLOCK":
+        routed.add(name)
+    if name not in routed and net.getSigType() != "CLOCK":
+        for shape in shapes:
+            if shape[0] == "segment":
+                low = shape[1].getName() in low_layers
+                x0, y0, x1, y1 = shape[2:]
+            else:
+                low = shape[1].getBottomLayer().getName() in low_layers
+                rect = shape[4]
+                x0, y0, x1, y1 = rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()
+            if low and near(bins, bin_size, x0, y0, x1, y1):
+                routed.add(name)
+                crossing += 1
+                break
+            if marker_bins and near(marker_bins, bin_size, x0, y0, x1, y1):
+                routed.add(name)
+                nearby += 1
+                break
+    if name in routed:
+        odb.dbWire_destroy(net.getWire())
+    else:
+        held[name] = (net, shapes)
+log(f"{len(routed)} nets to route ({crossing} of them held wires near changed cells, {nearby} near markers), {len(held)} held")
+with open(f"{env['HELD_PASS_NETS']}.clock", "w") as handle:
+    handle.write("\n".join(clock) + "\n")
+with open(f"{env['HELD_PASS_NETS']}.routed", "w") as handle:
+    handle.write("\n".join(sorted(routed)) + "\n")
+
+# Turn each held net's wires into special wiring
+head, order, entries, tail = def_sections(env["HELD_DEF"])
+missing = [name for name in held if name not in entries]
+if missing:
+    sys.exit(f"held_route: {len(missing)} held nets are not in the DEF's NETS, e.g. {missing[0]}")
+rects = patch_rects(entries, held)
+for name, (net, shapes) in held.items():
+    swire = odb.dbSWire_create(net, "ROUTED")
+    for shape in shapes:
+        if shape[0] == "via":
+            odb.dbSBox_create(swire, shape[1], shape[2], shape[3], "NONE")
+        else:
+            odb.dbSBox_create(swire, shape[1], shape[2], shape[3], shape[4], shape[5], "NONE")
+    for layer, x0, y0, x1, y1 in rects.get(name, []):
+        odb.dbSBox_create(swire, db_tech.findLayer(layer), x0, y0, x1, y1, "NONE")
+    odb.dbWire_destroy(net.getWire())
+    net.setSpecial()
+log(f"{len(held)} nets held as special wiring, {sum(len(r) for r in rects.values())} patches among them")
+
+# Route the remaining nets globally and in detail
+threads = env["HELD_THREADS"]
+report = env["HELD_REPORT"]
+rounds = env["HELD_ROUNDS"]
+design.evalTclString(f"""
+set_thread_count {threads}
+set_routing_layers -signal [join $signal_layers -] -clock met3-met4
+foreach {{layer adjustment}} $route_adjustments {{
+    set_global_routing_layer_adjustment $layer $adjustment
+}}
+global_route -allow_congestion -congestion_report_file {report}.congestion
+""")
+log("global route done")
+design.evalTclString(f"detailed_route -output_drc {report} -droute_end_iter {rounds} -verbose 1")
+log("detailed route done")
+
+# Mend antenna faults on the routed nets with diodes, then route again
+for antenna_round in range(int(env["HELD_ANTENNA_ROUNDS"])):
+    if design.evalTclString("check_antennas") == "0":
+        break
+    design.evalTclString("repair_antennas $antenna_diode -ratio_margin 10")
+    design.evalTclString(f"detailed_route -output_drc {report} -droute_end_iter {rounds} -verbose 1")
+    log(f"antenna round {antenna_round + 1} done")
+design.evalTclString(f"check_antennas -report_file {report}.antenna")
+
+# Splice the routed nets into the original DEF, beside the held nets' own wiring
+routed_def = env["HELD_OUT"] + ".routed"
+design.evalTclString(f"write_def {routed_def}")
+new_head, new_order, new_entries, new_tail = def_sections(routed_def)
+old_special = head[head.index(next(line for line in head if line.startswith("SPECIALNETS "))):]
+new_special = new_head.index(next(line for line in new_head if line.startswith("SPECIALNETS ")))
+names = [name for name in new_order if name not in held] + [name for name in order if name in held]
+if sorted(names) != sorted(order):
+    sys.exit(f"held_route: the spliced DEF has {len(names)} nets against {len(order)} in the original")
+with open(env["HELD_OUT"], "w") as handle:
+    handle.write("\n".join(new_head[:new_special] + old_special + [f"NETS {len(names)} ;"]))
+    handle.write("\n")
+    for name in names:
+        handle.write("\n".join(new_entries[name] if name not in held else entries[name]))
+        handle.write("\n")
+    handle.write("\n".join(["END NETS"] + new_tail))
+log(f"wrote {env['HELD_OUT']} with {len(names)} nets")
