@@ -104,10 +104,11 @@ flow-eco-repair: flow-extract
 # because on the closing route a held route of 589 changed nets stood at about 300 markers east of the middle
 # macro row after 16 rounds (record "Routing on a routed database"); lra_eco routes only the nets near its changes.
 HELD_ROUNDS ?= 20
+HELD_THREADS ?= 12
 HELD := flow/held_route.py flow/held_merge.tcl flow/settings.tcl $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 held_route = env HELD_DEF=$(1).def HELD_NETS=$(1).nets HELD_CELLS=$(1).cells HELD_OUT=$(2).def HELD_DB=$(2).odb \
 	HELD_REPORT=$(3) HELD_RELEASE=$(4) HELD_ROUNDS=$(HELD_ROUNDS) HELD_PASSES=4 HELD_HALO=1 HELD_MARKER_HALO=3 \
-	HELD_THREADS=12 HELD_ANTENNA_ROUNDS=1 sh -c 'python3 flow/held_route.py && $(OPENROAD) flow/held_merge.tcl'
+	HELD_THREADS=$(HELD_THREADS) HELD_ANTENNA_ROUNDS=1 sh -c 'python3 flow/held_route.py && $(OPENROAD) flow/held_merge.tcl'
 flow-eco: flow-eco-repair
 	@$(STAGE) eco $(HELD) $(addprefix $(FLOW_OUT)/eco_placed.,def nets cells) -- \
 		$(call held_route,$(FLOW_OUT)/eco_placed,$(FLOW_OUT)/eco,$(FLOW_OUT)/reports/eco.drc.rpt,all)
