@@ -33,11 +33,13 @@ remove_fillers
 set before [net_pins]
 set masters [cell_masters]
 
-# Repair to the production limits: 1.0 ns of transition, and hold against 60 ps of uncertainty
+# Repair to the production limits: 1.0 ns of transition, and hold against 60 ps of uncertainty with 50 ps of
+# margin, since sign-off read fast-corner hold 27 ps worse than the flow on the closing route
+set eco_hold_margin 0.05
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
 place_changes $masters lra_eco
 set separated [fix_abutting $npc_pairs]
 foreach net $clock_nets { $net setDoNotTouch 0 }

@@ -23,12 +23,32 @@ set masters [cell_masters]
 set antennas [antenna_nets]
 repair_antennas $antenna_diode -ratio_margin 10
 
-# Repair slew, setup and hold on the extracted wires, and place the new cells.
-# The margins are smaller than the placement's, so that few nets change. Hold keeps 50 ps, because sign-off
-# read fast-corner hold 27 ps worse than the flow on the closing route.
-set eco_slew_margin 10
+# Resize the clock trunk's inverters, which the tree builds as clkinv_16. On the closing route the lane read
+# gates' branch reached 3.63 ns of insertion at ss. These masters, chosen by timing one swap at a time on that
+# extracted route at ss, gave 3.35 ns, kept the spread of arrivals within 0.1 ns of before, and left the worst
+# setup path 90 ps better. Hold at ff was not timed with them; the hold repair below follows them.
+set trunk_masters {
+    clk_trunk_root inv_16
+    clk_trunk_north_east_0 bufinv_16
+    clk_trunk_north_east_1 inv_12
+    clk_trunk_north_west_0 inv_12
+    clk_trunk_north_west_1 bufinv_16
+    clk_trunk_south_east_0 bufinv_8
+    clk_trunk_south_east_1 bufinv_16
+    clk_trunk_south_west_0 inv_12
+    clk_trunk_south_west_1 inv_12
+}
+foreach {name master} $trunk_masters {
+    replace_cell [get_cells $name] sky130_fd_sc_hd__$master
+}
+
+# Repair slew, setup and hold on the extracted wires, and place the new cells. Slew keeps the placement's
+# margin (1.0 ns), and hold 70 ps, which covers the production revision's 20 ps of added uncertainty and the
+# 27 ps by which sign-off read fast-corner hold worse than the flow on the closing route. Every signal net is
+# routed again afterwards, so the size of the change costs no routing time.
+set eco_slew_margin $slew_margin
 set eco_setup_margin 0.05
-set eco_hold_margin 0.05
+set eco_hold_margin 0.07
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization

@@ -87,3 +87,38 @@ the count before it; the issue's bar is not met. The closing flow finishes from 
 (``FINAL_FROM ?= droute``), and the production revision routes its changes in ten rounds without antenna
 rounds. The next step is a route of the changes with the full schedule of rounds 0 to 20, or the router's
 incremental mode on the repaired nets only; neither has been run.
+
+Held wires
+----------
+
+The router moves the wires of nets that it was not asked to route, the clock trunks among them, and neither a
+``FIXED`` wire type nor ``dont_touch`` stops it. The production revision's eight open trunk nets came from
+that. ``flow/held_route.py`` therefore routes in a session of its own, read from the DEF of the repaired
+database. Every net that keeps its route is turned into special wiring (its segments and vias from the wire
+path iterator, its patches from the DEF), which the router takes as fixed shapes. The nets to route are the
+changed ones, the held nets with metal 1 over or within a halo of a changed cell, and the nets of the
+detailed route's markers and antenna faults. After the route, the routed nets' entries are spliced into the
+original DEF beside the held nets' own wiring, and ``flow/held_merge.tcl`` reads the result back into a
+database. A pass that leaves markers frees the held nets named in them and those within 3 um of them, and
+routes again from the original DEF.
+
+These trials ran on copies of the closing route (commit 73255bf for the flow through the detailed route) at
+12 threads unless noted:
+
+==================================================  ========  ========  ==============================  ======
+Trial                                               Routed    Held      Markers by round                Time
+==================================================  ========  ========  ==============================  ======
+The closing route's short only (4 threads)          2         54,545    162, 151, 109 ... 31 (round 9)  114 s
+Repair at the placement's margins, halo 0           2,492     52,264    36,057, 5,716 (3), 1,407 (16)   2,194 s
+Repair at the stage's margins, halo 0               797       53,926    6,980, 631 (3), 271 (16)        484 s
+The same, diodes first, halo 1 um                   1,667     53,056    18,724, 2,592 (3), 731 (13)     stopped
+==================================================  ========  ========  ==============================  ======
+
+With its neighbours held, the short of the closing route cannot be mended: all 31 markers are between
+net14290 and held nets (``g_link[0].u_lane.lane_data[2]``, net13720, net13331 and others). In the larger
+trials the markers lie in the area east of the middle macro row (x 2,700 to 2,970 um, y 890 to 1,260 um),
+where the full route also needed its last rounds, and they stop falling after about ten rounds. An antenna
+round on the third trial (53 diodes) raised its 325 markers to 1,499 and then to 593. No held route of the
+repair reached a marker count near the detailed route's one, so ``lra`` routes every signal net again around
+its held clock tree (about 54,000 nets), which is the accepted stand-in; the production revision, whose
+clock tree must not change, keeps the held route of the nets near its changes.
