@@ -27,7 +27,7 @@ COMMON := flow/kit.tcl flow/settings.tcl $(LIB_SS) $(LIB_FF) $(TECH_LEF) $(CELL_
 TIMING := flow/parasitics.tcl flow/report.tcl constraints/lra_flow.sdc constraints/lra_clock.tcl constraints/lra_ports.tcl /opt/signoff/sdc.tcl
 KIT := $(SRAM_LIB) $(SRAM_LIB_FAST) $(SRAM_LEF)
 
-.PHONY: flow flow-ci flow-kit flow-redo flow-image flow-notes flow-notes-routed flow-routed flow-extract flow-eco-repair flow-eco flow-eco-repair-revision flow-eco-route-revision flow-eco-revision flow-eco-gds flow-image-routed flow-views flow-handoff \
+.PHONY: flow flow-ci flow-kit flow-redo flow-image flow-notes flow-notes-routed flow-routed flow-extract flow-eco-repair flow-eco flow-mend flow-eco-repair-revision flow-eco-route-revision flow-eco-revision flow-eco-gds flow-image-routed flow-views flow-handoff \
 	$(addprefix flow-,$(FLOW_STAGES))
 
 flow: flow-detail flow-image
@@ -113,8 +113,17 @@ flow-eco: flow-eco-repair
 	@$(STAGE) eco $(HELD) $(addprefix $(FLOW_OUT)/eco_placed.,def nets cells) -- \
 		$(call held_route,$(FLOW_OUT)/eco_placed,$(FLOW_OUT)/eco,$(FLOW_OUT)/reports/eco.drc.rpt,all)
 
+# Mend the markers that the route of every signal net left: free the nets in them and within 3 um of them, and
+# route those around the held wires of all others, for up to four passes
+MEND_START := $(FLOW_OUT)/mend_start
+flow-mend: flow-eco
+	@$(STAGE) mend_start flow/mend_markers.py $(FLOW_OUT)/eco.def $(FLOW_OUT)/reports/eco.drc.rpt -- \
+		python3 flow/mend_markers.py $(FLOW_OUT)/reports/eco.drc.rpt $(FLOW_OUT)/eco.def $(MEND_START)
+	@$(STAGE) mend $(HELD) $(addprefix $(MEND_START).,def nets cells markers) -- \
+		env HELD_PASS_MARKERS=$(MEND_START).markers $(call held_route,$(MEND_START),$(FLOW_OUT)/mend,$(FLOW_OUT)/reports/mend.drc.rpt,changed)
+
 # Fill the repaired route
-FINAL_FROM ?= eco
+FINAL_FROM ?= mend
 flow-final: flow-$(FINAL_FROM)
 	@$(STAGE) final flow/final.tcl $(COMMON) $(KIT) $(FLOW_OUT)/$(FINAL_FROM).odb -- \
 		env FINAL_FROM=$(FINAL_FROM) FINAL_TO=final $(OPENROAD) flow/final.tcl
