@@ -27,7 +27,7 @@ COMMON := flow/kit.tcl flow/settings.tcl $(LIB_SS) $(LIB_FF) $(TECH_LEF) $(CELL_
 TIMING := flow/parasitics.tcl flow/report.tcl constraints/lra_flow.sdc constraints/lra_clock.tcl constraints/lra_ports.tcl /opt/signoff/sdc.tcl
 KIT := $(SRAM_LIB) $(SRAM_LIB_FAST) $(SRAM_LEF)
 
-.PHONY: flow flow-ci flow-kit flow-redo flow-image flow-notes flow-notes-routed flow-routed flow-extract flow-eco-repair flow-eco flow-mend flow-eco-repair-revision flow-eco-route-revision flow-eco-revision flow-eco-gds flow-image-routed flow-views flow-handoff \
+.PHONY: flow flow-ci flow-kit flow-redo flow-image flow-notes flow-notes-routed flow-routed flow-extract flow-eco-repair flow-eco flow-eco-repair-revision flow-eco-route-revision flow-eco-revision flow-eco-gds flow-image-routed flow-views flow-handoff \
 	$(addprefix flow-,$(FLOW_STAGES))
 
 flow: flow-detail flow-image
@@ -101,29 +101,21 @@ flow-eco-repair: flow-extract
 
 # Route the changed nets in a session that holds the other nets' wires as fixed shapes, and read the result back
 # into a database. The clock nets stay held unless their pins changed. lra routes every other signal net again,
-# because on the closing route a held route of 589 changed nets stood at about 300 markers east of the middle
-# macro row after 16 rounds (record "Routing on a routed database"); lra_eco routes only the nets near its changes.
+# because on the closing route a held route of 797 nets stood at about 270 markers east of the middle macro row
+# after 16 rounds (record "Routing on a routed database"); lra_eco routes only the nets near its changes, in
+# two passes at most.
 HELD_ROUNDS ?= 20
 HELD_THREADS ?= 12
 HELD := flow/held_route.py flow/held_merge.tcl flow/settings.tcl $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 held_route = env HELD_DEF=$(1).def HELD_NETS=$(1).nets HELD_CELLS=$(1).cells HELD_OUT=$(2).def HELD_DB=$(2).odb \
-	HELD_REPORT=$(3) HELD_RELEASE=$(4) HELD_ROUNDS=$(HELD_ROUNDS) HELD_PASSES=4 HELD_HALO=1 HELD_MARKER_HALO=3 \
+	HELD_REPORT=$(3) HELD_RELEASE=$(4) HELD_ROUNDS=$(HELD_ROUNDS) HELD_PASSES=$(5) HELD_HALO=1 HELD_MARKER_HALO=3 \
 	HELD_THREADS=$(HELD_THREADS) HELD_ANTENNA_ROUNDS=1 sh -c 'python3 flow/held_route.py && $(OPENROAD) flow/held_merge.tcl'
 flow-eco: flow-eco-repair
 	@$(STAGE) eco $(HELD) $(addprefix $(FLOW_OUT)/eco_placed.,def nets cells) -- \
-		$(call held_route,$(FLOW_OUT)/eco_placed,$(FLOW_OUT)/eco,$(FLOW_OUT)/reports/eco.drc.rpt,all)
-
-# Mend the markers that the route of every signal net left: free the nets in them and within 3 um of them, and
-# route those around the held wires of all others, for up to four passes
-MEND_START := $(FLOW_OUT)/mend_start
-flow-mend: flow-eco
-	@$(STAGE) mend_start flow/mend_markers.py $(FLOW_OUT)/eco.def $(FLOW_OUT)/reports/eco.drc.rpt -- \
-		python3 flow/mend_markers.py $(FLOW_OUT)/reports/eco.drc.rpt $(FLOW_OUT)/eco.def $(MEND_START)
-	@$(STAGE) mend $(HELD) $(addprefix $(MEND_START).,def nets cells markers) -- \
-		env HELD_PASS_MARKERS=$(MEND_START).markers $(call held_route,$(MEND_START),$(FLOW_OUT)/mend,$(FLOW_OUT)/reports/mend.drc.rpt,changed)
+		$(call held_route,$(FLOW_OUT)/eco_placed,$(FLOW_OUT)/eco,$(FLOW_OUT)/reports/eco.drc.rpt,all,4)
 
 # Fill the repaired route
-FINAL_FROM ?= mend
+FINAL_FROM ?= eco
 flow-final: flow-$(FINAL_FROM)
 	@$(STAGE) final flow/final.tcl $(COMMON) $(KIT) $(FLOW_OUT)/$(FINAL_FROM).odb -- \
 		env FINAL_FROM=$(FINAL_FROM) FINAL_TO=final $(OPENROAD) flow/final.tcl
@@ -153,7 +145,7 @@ flow-eco-repair-revision: flow-views
 
 flow-eco-route-revision: flow-eco-repair-revision
 	@$(STAGE) lra_eco_route $(HELD) $(addprefix $(ECO_OUT)/lra_eco_placed.,def nets cells) -- \
-		$(call held_route,$(ECO_OUT)/lra_eco_placed,$(ECO_OUT)/lra_eco_routed,$(FLOW_OUT)/reports/lra_eco.drc.rpt,changed)
+		$(call held_route,$(ECO_OUT)/lra_eco_placed,$(ECO_OUT)/lra_eco_routed,$(FLOW_OUT)/reports/lra_eco.drc.rpt,changed,2)
 
 flow-eco-revision: flow-eco-route-revision
 	@$(STAGE) lra_eco flow/final.tcl $(COMMON) $(KIT) $(ECO_OUT)/lra_eco_routed.odb -- \

@@ -122,3 +122,32 @@ round on the third trial (53 diodes) raised its 325 markers to 1,499 and then to
 repair reached a marker count near the detailed route's one, so ``lra`` routes every signal net again around
 its held clock tree (about 54,000 nets), which is the accepted stand-in; the production revision, whose
 clock tree must not change, keeps the held route of the nets near its changes.
+
+Every signal net again
+----------------------
+
+The release run (record "Release run") routed all 53,478 signal nets of the repaired database again, with the
+1,190 unchanged clock nets held, at 12 threads. Rounds 0 to 20 took 7,254 s (the detailed route of the same
+placement: 6,056 s) and fell more slowly than the detailed route, whose clock nets were routed with the rest:
+
+=====  ==========  =====  ==========  =====  ==========
+Round  Violations  Round  Violations  Round  Violations
+=====  ==========  =====  ==========  =====  ==========
+0      46,590      7      1,150       14     245
+1      28,150      8      957         15     227
+2      26,607      9      835         16     201
+3      7,805       10     484         17     310
+4      3,197       11     407         18     243
+5      1,908       12     339         19     221
+6      1,513       13     262         20     171
+=====  ==========  =====  ==========  =====  ==========
+
+The new route broke the antenna rule on 479 nets (the detailed route: 104, after the global route's diodes),
+because the diodes that the global-route stage placed protect the old routes. The antenna round inserted
+1,623 diodes, and its route of rounds 0 to 20 went from 19,303 to 269 markers; the whole stage took 10,105 s.
+
+A mend stage then freed the nets named in the 269 markers and those within 3 um of them (1,620 nets, 1,453 of
+them near a marker) and routed them around the held wires of the other 53,122. Its rounds 0 to 9 went 30,573,
+19,969, 18,609, 5,507, 3,156, 2,498, 2,133, 1,809, 1,694 and 1,593, far above the 269 it started from, and it
+was stopped. Freeing the nets of a crowded area while its neighbours stay fixed leaves the router less room
+than the full route had, as in the trials above. The final stage starts from the full route.
