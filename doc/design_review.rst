@@ -53,8 +53,8 @@ Findings
      - The SRAM's Liberty limits ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns. At the slow corner the best buffer gives 43 ps and a scan flop 76 ps, so 180 or more macro pins fail and ``repair_design`` stops (RSZ-0090). The macro's other inputs default to 0.5 ns, tighter than the block's 1.5 ns.
      - high
      - The flow reads a run-time copy of the view without the 0.04 ns limit, the SDC holds every macro input to 0.5 ns, the address pins are listed as macro pins with that reason, and ``wmask0`` is tied high.
-     - the own SRAM input slew check of ``make signoff`` (worst 0.480 ns at ss, closing run) and its electrical check
-     - passes
+     - the own SRAM input slew check of ``make signoff`` (worst 0.480 ns at ss in the closing run; 1.565 ns at ``addr1[0]`` of bank 6 in the release run, after ``lra``'s second route) and its electrical check
+     - fails
    * - 6
      - Exactly eight words cannot be judged at the trailer. Frame A followed by frame B with its ``link_first`` lost is 16 words with one first. Judged at the trailer, A is marked valid. Judged one word later, a depth of 8 overflows on every back-to-back pair.
      - medium
@@ -83,7 +83,7 @@ Findings
      - A base repaired only to 1.5 ns and 40 ps leaves two cells between 1.0 and 1.5 ns on each of about 690 long bus bits. That is about 1,400 changes, above the ECO's 3% (about 1,290 logic instances at the synthesized size).
      - medium
      - The base flow repairs data nets toward 1.0 ns, and hold with 20 ps of extra margin where that is cheap. The 3% counts logic instances only.
-     - the own ECO change count of ``make signoff``: 690 of 61,352 instances (1.12%) on the closing run
+     - the own ECO change count of ``make signoff``: 690 of 61,352 instances (1.12%) on the closing run; 277 in the release run, whose base repairs toward 1.0 ns and with 70 ps of hold margin
      - passes
    * - 11
      - The unit estimates sum to about 29,000 cells at a depth of 16, and a depth of 24 adds only about 4,000, so the allowed range cannot reach 36,000 by the plan's own numbers.
@@ -137,8 +137,8 @@ Findings
      - An insertion-delay estimate that treats the trunk as a chain misses the cost of each split. A ``clkbuf_16`` driving two 1 mm branches takes about 0.73 ns against 0.48 ns for a single 1 mm stage, so the path to the far corner reaches about 3.57 ns, above the specification's 3.5 ns.
      - medium
      - The trunk is measured after the tree, not estimated. The tree now uses ``clkinv_16`` stages on the spine, one for each side of it in each channel, feeding 32 taps, with clusters of at most 41 registers below them; it measured 2.99 ns at the latest register at ss with placement parasitics.
-     - the own clock insertion check of the closing run: 3.63 ns at ss
-     - fails
+     - the own clock insertion check: 3.63 ns at ss in the closing run, 3.24 ns in the release run after the post-route repair resized the trunk's inverters
+     - passes
    * - 20
      - The cancel round trip, from the release notice in r - 1 to a writer's compare and back to the scoreboard in one cycle, was missing from the plan's timing table. With the release at mid-height in the east and the writer of bank 0, about 6.2 mm of wire leaves about 4.3 ns, and a placement in a corner could leave about 1.3 ns.
      - low

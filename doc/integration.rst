@@ -14,8 +14,8 @@ script that repairs hold with 60 ps of uncertainty and transition to 1.0 ns. Bot
 ``lra``, so you read the views of one revision at a time.
 
 The block is not signed off yet. Neither revision has passed sign-off.
-The measured figures come from the closing run, recorded in run record "Closing flow", unless their row names another, and they stand
-once, in the table of section Measured figures. The release run will replace that table.
+The measured figures come from the release run, recorded in run record "Release run", unless their row names
+another, and they stand once, in the table of section Measured figures.
 
 Outline and pins
 ----------------
@@ -186,8 +186,9 @@ is flat, the whole budget was given to it, and the parent's own drop up to those
 chip team must share the 3% out between the parent and the block before the block is signed off against its part.
 
 The power figure in section Measured figures comes from the sign-off's power check on the bench's sustained
-workload at 12.475 ns. The SRAM's only power data is typical, so the sign-off counts each macro at 8 mW, which
-is the specification's estimate, and every power and drop figure that includes the macros is an estimate.
+workload at 12.475 ns, at the typical corner. The SRAM's only power data is typical, and the sign-off adds the
+specification's 8 mW a macro on top of the macro's own power from its view (4.48 mW on this workload), so
+each macro counts as about 12.5 mW, and every power and drop figure that includes the macros is an estimate.
 
 Hand-off views
 --------------
@@ -262,13 +263,14 @@ view that holds every SRAM input to 0.5 ns instead. Every SRAM arc with an input
 0.5 ns is extrapolated from the table, and that applies to nearly every macro pin. OpenSTA cannot hold one pin to
 0.5 ns from the SDC, so the sign-off holds the address and mask pins only to the block's 1.5 ns (1.0 ns in
 ``lra_eco``). The project's own check (``make own-sram-slew``) measures the transition at every SRAM input against
-0.5 ns, and in the closing run it read 0.480 ns at worst (``lra``) and 0.482 ns (``lra_eco``).
+0.5 ns. In the closing run it read 0.480 ns at worst; in the release run, whose post-route repair routed every
+signal net again, it read 1.565 ns at ``addr1[0]`` of bank 6 on ``lra``, with 8 pins over 0.5 ns.
 
 Measured figures
 ----------------
 
-Runs are named as in the run table. The closing run is recorded in run record "Closing flow". Figures marked
-as estimates rest on the typical-only SRAM view or on the 8 mW macro power.
+Runs are named as in the run table. The release run is recorded in run record "Release run", the closing run
+in "Closing flow". Figures marked as estimates rest on the typical-only SRAM view or on the 8 mW macro power.
 
 .. list-table::
    :header-rows: 1
@@ -281,39 +283,39 @@ as estimates rest on the typical-only SRAM view or on the 8 mW macro power.
    * - die
      - 1.4 to 1
      - 3,243.08 um by 2,322.40 um (7.532 mm2)
-     - closing
+     - release
    * - standard-cell rows
      -
      - 3,218.6 um by 2,295.7 um from (12.42, 13.60) um
-     - closing
+     - release
    * - standard-cell area without taps and fill
      -
-     - 624,051 um2 (``lra``), 628,027 um2 (``lra_eco``)
-     - closing
+     - 631,788 um2 (``lra``), not measured (``lra_eco``)
+     - release
    * - clock insertion delay at ss, extracted wires, earliest to latest register
      - 3.5 ns
-     - 2.23 to 3.63 ns (latest ``g_link[2].u_lane.lane_data[31]_reg``)
-     - closing
+     - 2.01 to 3.24 ns (latest ``g_link[8].u_rx.u_buffer.words[245]_reg``), the same tree in both revisions
+     - release
    * - clock insertion delay at ff, extracted wires, earliest to latest register
      -
-     - 0.85 to 1.37 ns
-     - closing
+     - 0.75 to 1.16 ns
+     - release
    * - port registers from the mean arrival
      - 300 ps, 500 ps with a macro on the path
-     - within the limits (sign-off ``clocks`` passed on both revisions)
-     - closing
+     - within the limits (sign-off ``clocks`` passed on both revisions), 340 ps at most on ``lra``
+     - release
    * - setup slack at ss, estimate
      - 0 ns or more
-     - -0.187 ns (``lra``), -0.336 ns (``lra_eco``)
-     - closing
+     - -0.464 ns (``lra``), not measured (``lra_eco``)
+     - release
    * - hold slack at ff, estimate
      - 0 ns or more
-     - -0.092 ns (``lra``), -0.058 ns at 60 ps of uncertainty (``lra_eco``)
-     - closing
+     - +0.041 ns (``lra``), not measured at 60 ps of uncertainty (``lra_eco``)
+     - release
    * - pins over the transition and capacitance limits at ss
      - none
-     - 2 and 1 at 1.5 ns (``lra``), 641 and 26 at 1.0 ns (``lra_eco``)
-     - closing
+     - 161 and 22 at 1.5 ns (``lra``), not measured at 1.0 ns (``lra_eco``)
+     - release
    * - scan flops and chain lengths
      - ten chains within one flop
      - 9,625 flops, 963 in chains 0 to 4 and 962 in chains 5 to 9, every chain shifted in simulation
@@ -324,12 +326,12 @@ as estimates rest on the typical-only SRAM view or on the 8 mW macro power.
      - ``route-4``
    * - power on the sustained workload, estimate
      -
-     - 239.6 mW (``lra``), 239.3 mW (``lra_eco``), the macros counted at 8 mW each
-     - closing
+     - 239.8 mW (``lra``), not measured (``lra_eco``), 124.8 mW of it in the macros
+     - release
    * - static drop on each rail, estimate
      - 3% (54 mV)
-     - passed on both revisions, figure not recorded
-     - closing
+     - 0.64% (11.5 mV) on ``lra``, not measured on ``lra_eco``
+     - release
    * - static drop on each rail on the earlier floorplan, estimate
      - 3% (54 mV)
      - 1.87% (33.6 mV) on ``VPWR``, 1.83% on ``VGND``
@@ -340,13 +342,12 @@ Open items
 
 The block is not signed off. These items stand between it and sign-off, or affect you as its user:
 
-- ``lra`` misses setup, hold, transition, capacitance, routing (one short), antenna, DRC (npc.2) and LVS, and
-  ``lra_eco`` has eight open clock trunk nets from its ECO route, with the figures that the open items of the
-  sign-off configuration list. Neither GDS is clean, and you should not place either in a tape-out database.
-- The clock insertion delay of the latest register (3.63 ns at ss) is over the 3.5 ns on which the neighbors'
-  budgets rest.
+- ``lra`` misses setup (-0.464 ns at ss), transition and capacitance (161 and 22 pins at ss), routing (15
+  markers), antenna (24 nets), DRC (m1.2 6) and LVS (4 shorts against clock nets); ``lra_eco``'s route of its changes did not converge and it was not signed off in the release run. Neither GDS is
+  clean, and you should not place either in a tape-out database.
+- 8 SRAM address pins exceed the view's 0.5 ns input transition on ``lra``.
 - The static drop share between the parent and the block has not been agreed.
-- The sign-off's power figure on the workload is about twice the plan's estimate of 120 mW, and its cause has
-  not been read.
+- The sign-off adds 8 mW a macro on top of the SRAM view's own power, so the power figure counts each macro at
+  about 12.5 mW; logic and clock take about 115 mW against the plan's 40 mW.
 - The chain order file is not part of the hand-off folders. You take it from the flow's output folder.
 - The SDC files depend on the sign-off command's ``sdc.tcl``, which is not handed off.

@@ -26,6 +26,7 @@ timing tree         26c1f46  clock tree    +0.096              0          +0.013
 timing global       26c1f46  global route  +0.020              0          +0.005             0           not routed  606,244
 closing             73255bf  GDS           -0.187              -0.187     -0.092             0           1           624,051
 closing lra_eco     73255bf  ECO, GDS      -0.336              not read   -0.058             0           30          628,027
+release             765e792  GDS           -0.464              -1.510     +0.041             0           15          631,788
 ==================  =======  ============  ==================  =========  =================  ==========  ==========  ===============
 
 Placement timing uses ideal clocks, and placement is detailed placement. Overflow is the three-round
@@ -43,6 +44,9 @@ repair; its route stopped (DRT-0206). The edge and timing runs are trials of the
 timing-driven and repairs a third under it, which commit 26c1f46 keeps; their scripts differ from that
 commit's only in those settings. Records: "First synthesis and the elastic-buffer depth", "Placement runs",
 "First routing pass", "First sign-off run", "Second routing pass", "Third routing pass", "Routing on a routed
-database" and "Closing flow". The closing rows are the sign-off's figures of the closing run (flow at
+database", "Closing flow" and "Release run". The closing rows are the sign-off's figures of the closing run (flow at
 26c1f46 through the detailed route, finished at 73255bf); their DRC figure is the router's count, and the
-lra_eco row's hold is at 60 ps of uncertainty.
+lra_eco row's hold is at 60 ps of uncertainty. The release rows are the sign-off's figures of the release run
+(record "Release run": flow at 26c1f46 through the extraction of the detailed route, post-route repair and route
+at 765e792, the rest at 77ba550); their DRC figure is the sign-off's routing check, since the router's own count
+in a session with held wires also counts its conflicts with them (269).

@@ -10,78 +10,83 @@ eight cycles (10.02 million events a second) to the trigger-algorithm neighbor. 
 The design is **not signed off**. The RTL is frozen at commit 1ccf84e. The block ships in two revisions from one
 routed database: the engineering revision `lra` at the base limits, and the production revision `lra_eco`,
 which a script (`eco/lra_eco.tcl`) makes from `lra`'s final database with 60 ps of hold uncertainty and a
-1.0 ns transition limit. The figures below come from the closing run, `make signoff SIGNOFF_ARGS=--record`
-from a clean clone with an empty build folder: its flow ran at commit 26c1f46 through the detailed route and
-finished, with sign-off and the own checks, at commit 73255bf (record "Closing flow" in `runs/`; the stages up
-to the detailed route have the same content at both commits). Runs table in `runs/runs.rst`.
+1.0 ns transition limit. The figures below come from the release run (record "Release run" in `runs/`): its
+build was started empty at commit 26c1f46 and ran through the detailed route and its extraction, whose stages
+have the same content at every later commit; the post-route repair and its route ran at commit 765e792, and
+the fill, views and `lra`'s sign-off (with `--record`) at commit 77ba550, where `lra_eco`'s repair and route
+were started too. Runs table in `runs/runs.rst`.
 
-The closing run's verdicts:
+The release run's verdicts:
 
     SIGNOFF OPEN lra (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
-    SIGNOFF FAIL lra_eco (not signed off): 22 passed; failed: routing, antenna, drc, lvs, parasitics, slack, electrical; not applicable: lock, rebuilt, levels, faults, record
+    lra_eco: its held route was still running when these figures were taken, so it was not signed off in this run
 
-`lra_eco` failed rather than stood open because its misses had no rows in `signoff/pending` at that commit;
-they have rows now. The project's own checks passed on both revisions except clock insertion on `lra`
-(3.63 ns at ss against 3.5 ns): scan shift through all ten chains, the four-state simulation, SRAM input
-slew, hold-buffer share, floorplan, the ECO's change count and its unmoved clock tree, macros and registers,
-each with its self-test. Nothing is signed off, and `signoff run --release` was not run.
+The project's own checks on `lra` passed except SRAM input slew (1.565 ns at ss against 0.5 ns): scan shift
+through all ten chains, the four-state simulation, clock insertion (3.24 ns at ss), hold-buffer share,
+floorplan, each with its self-test. The own checks on `lra_eco` were not run in this run. Nothing is signed
+off, and `signoff run --release` was not run.
 
 ![Routed layout](runs/lra_routed.png)
 
-The picture shows the cells of the closing run's final `lra` database (taps and fill left out): receivers in
-red, writers in light red, lanes and position map in blue, framer and monitor in green, scoreboard in purple,
-release in orange, other logic and the clock tree in grey, SRAM macros in light grey.
+The picture shows the cells of the release run's final `lra` database (taps, diodes and fill left out):
+receivers in red, writers in light red, lanes and position map in blue, framer and monitor in green,
+scoreboard in purple, release in orange, other logic and the clock tree in grey, SRAM macros in light grey.
 
 | Target | Specification | `lra` | `lra_eco` |
 |---|---|---|---|
-| Events | one every 8 cycles | 8.000 cycles an event | 8.000 cycles an event |
-| Release to first beat | at most 6 cycles | 5 cycles | 5 cycles |
-| Bench runs | all pass | 15 of 15; gate-level 24 of 24 | 15 of 15; gate-level 24 of 24 |
-| Coverage, mutants | 90% of lines and branches; mutants caught | pass, pass | pass, pass |
-| Cells | about 36,000 (corrected to about 43,000) | 42,905 synthesized | same netlist before the ECO |
+| Events | one every 8 cycles | 8.000 cycles an event | not run |
+| Release to first beat | at most 6 cycles | 5 cycles | not run |
+| Bench runs | all pass | 15 of 15; gate-level 24 of 24 | not run |
+| Coverage, mutants | 90% of lines and branches; mutants caught | 99.6%, 99.5%; 100% | not run |
+| Cells | about 36,000 (corrected to about 43,000) | 42,905 synthesized; 63,388 placed | same netlist before the ECO |
 | Outline | 1.4:1, 7.456 to 7.607 mm2 (goal) | 3,243.08 by 2,322.40 um, 7.532 mm2 (goal passes) | same outline |
 | Global-route overflow | none | 0 | (base route) |
-| Detailed routing | clean | 1 met1 short after rounds 0 to 20 | 30 markers and 8 open clock trunk nets from the ECO's route |
-| DRC | clean | npc.2 19 across the die, cause not read; SRAMs as black boxes | npc.2 19, m3.6 32 and m4.4a 12 (minimum area on the open trunk nets), m1.2 11, ct.2 1 |
-| LVS | clean | 1 short (the routing short) | 8 opens (trunk nets) and 2 shorts |
-| Antennas | none over the ratio | 104 nets | 112 nets |
-| Setup at ss | not negative | -0.187 ns (1 endpoint) | -0.336 ns (20 endpoints) |
-| Hold at ss, tt, ff | not negative | ss pass; tt -0.067 ns (29); ff -0.092 ns (57) | ss pass; tt -0.039 ns (1); ff -0.058 ns (9), at 60 ps uncertainty |
-| Max transition and capacitance | 1.5 ns (`lra_eco` 1.0 ns) | 2 slew pins and 1 capacitance pin at ss | 641 slew pins and 26 capacitance pins at ss |
-| Clock insertion at ss (own check) | at most 3.5 ns | 3.63 ns (fail); 1.37 ns at ff | tree unchanged; the check read 2.47 ns on the trunk's partial parasitics |
-| Port registers and clock-pin slew | within the sign-off's limits | pass | pass |
-| Static IR drop | 3% a rail | pass | pass |
-| Hold buffers (own check) | under 8% of cell area | 0.54% (338 cells) | 0.77% (481 cells) |
-| SRAM input slew at ss (own check) | at most 0.5 ns | 0.480 ns | 0.482 ns |
-| Scan shift, four-state (own checks) | every chain, no unknown output | pass, pass | pass, pass |
-| ECO changes (own check) | at most 3% | | 291 added, 399 resized: 690 of 61,352 (1.12%) |
-| Clock tree, macros, registers unmoved | ECO keeps them | | pass (sign-off frozen 5 of 5, own check 0 of 11,297 changed) |
+| Detailed routing | clean | 15 markers (8 met1 spacing, 7 met1 shorts) | route not finished; pass 1 ended at 1,435 router markers |
+| DRC | clean | m1.2 6; SRAMs as black boxes | not run |
+| LVS | clean | 4 shorts, each a signal net against a clock net | not run |
+| Antennas | none over the ratio | 24 nets | not run |
+| Setup at ss | not negative | -0.464 ns (14 endpoints) | not run |
+| Hold at ss, tt, ff | not negative | +0.227, +0.097, +0.041 ns | not run |
+| Max transition and capacitance | 1.5 ns (`lra_eco` 1.0 ns) | 161 slew and 22 capacitance pins at ss | not run |
+| Clock insertion at ss (own check) | at most 3.5 ns | 3.24 ns; 1.16 ns at ff | tree unchanged by the script; not measured |
+| Port registers and clock-pin slew | within the sign-off's limits | pass | not run |
+| Static IR drop | 3% a rail | 0.64% (11.5 mV) | not run |
+| Power on the workload | estimate | 239.8 mW | not run |
+| Hold buffers (own check) | under 8% of cell area | 0.68% (428 cells) | not run |
+| SRAM input slew at ss (own check) | at most 0.5 ns | 1.565 ns (8 pins over) | not run |
+| Scan shift, four-state (own checks) | every chain, no unknown output | pass, pass | not run |
+| ECO changes (own check) | at most 3% | | 145 added, 132 resized (the script's count; the own check not run) |
+| Clock tree, macros, registers unmoved | ECO keeps them | | not run |
 
-All figures are from the closing run. The SRAM view has one typical corner, and its input-slew tables stop at
+All figures are from the release run. The SRAM view has one typical corner, and its input-slew tables stop at
 0.04 ns, so SRAM timing at every corner and at the measured input slews is extrapolated.
 
 Open items:
 
-- The post-route repair's route does not converge: on the closing route it re-routed 1,621 nets in seven rounds
-  and three antenna rounds and ended at 720 markers against the detailed route's one (record "Routing on a routed
-  database"). The flow therefore finishes from the detailed route, and `lra`'s setup, hold, slew, capacitance
-  and antenna misses above stand unrepaired. A route of the changes with the full schedule of rounds has not
-  been tried.
-- `lra_eco`'s route of its changes left 8 clock trunk nets open (all on the trunk's non-default rule) and 30
-  markers; its parasitics, slack, electrical, routing and LVS figures rest on that route. The cause of the
-  trunk opens has not been read. The own clock check does not fail on partial parasitics, so it read 2.47 ns
-  on `lra_eco` where the unchanged tree gives 3.63 ns on `lra`.
-- Clock insertion reaches 3.63 ns at ss on the extracted route (limit 3.5 ns), on a lane read gate's branch.
-- One met1 short remains east of the middle macro row, where route-4's 192 markers lay; the pin density there
-  has not been read.
-- DRC: 19 npc.2 markers across the die (15 on route-4), whose cells and legalising stage have not been
-  read, although the flow pads `conb_1` tie cells before every legalisation.
+- Routing again on a routed database does not converge on this design. A route of only the changed nets with
+  every other net held as fixed wiring left hundreds of markers east of the middle macro row, so `lra`'s
+  post-route repair routes every signal net again around its held clock tree (2 h 48 min with an antenna
+  round). That route left 15 markers and 4 shorts against held clock wires, 24 antenna nets, and lost 0.28 ns
+  of setup and lengthened SRAM address nets against the kept route, which the repair before it had sized
+  for. The closing run's detailed route, kept without repair, had one short but failed hold, npc.2 and clock
+  insertion (record "Closing flow").
+- `lra`'s setup misses by 0.464 ns at ss on the receivers' input registers, 161 pins at ss are over 1.5 ns, and
+  8 SRAM address pins are over 0.5 ns, all on nets of the second route.
+- `lra_eco`'s held route of its 610 changed nets did not converge: pass 1 ended at 1,435 router markers and pass 2, with 4,789 nets freed near them, was still in its antenna round when the release figures were taken. Its sign-off and own checks were not run in the release run; the closing run's `lra_eco` figures (record "Closing flow") rest on a different base.
+- The placement stages pad only `conb_1`; `and2_0` needs the same padding (npc.2), which the post-route repair
+  now applies by moving one cell of each such pair. The SRAM read registers lie 0.6 to 1.2 mm from the read
+  pins, against the plan, which costs setup and about 14 mW of repair buffers on the read data.
 - The sign-off's lock check ran from a clone outside the project folder and compared nothing (N/A).
 - Placement does not follow the plan's regions: fences per unit stopped global placement (GPL-0304).
 - The handed-off SDC sources the sign-off's `sdc.tcl` by its installed path, which the parent team needs too.
-- Repeated code left after the closing run: `eco/lra_eco.tcl` repeats the session set-up of `flow/clocked.tcl`
-  (it reads its own SDC), and `scripts/own_sram_slew.tcl` repeats the start-up of `scripts/own_clock.tcl`.
-- The measured power (239.6 mW in the closing run) is about twice the plan's estimate; its cause has not been read.
+- Power is 239.8 mW against the plan's estimate of 120 mW. The sign-off adds the specification's 8 mW a
+  macro on top of the macro's own 4.48 mW from its view (124.8 mW for the ten), and logic and clock take
+  115 mW against the plan's 40 mW: clock tree 29.4 mW, registers 32.4 mW, repair buffers about 36 mW
+  (closing run's split; the figures of this run differ by under 1 mW in total).
+- Repeated code: `flow/held_merge.tcl` repeats the supply connection rules of `flow/pdn.tcl`, and
+  `flow/rounds.tcl` still sets two settings of the earlier post-route route that no stage reads. Both
+  `flow/pdn.tcl` and `flow/rounds.tcl` are inputs of the stages up to the detailed route, which were not run
+  again in the release run.
 
 ## Building and testing
 
@@ -103,7 +108,7 @@ detailed placement with the floorplan check and its self-test, and runs `signoff
 | `make bench-eb-depth` | the same with `EB_DEPTH` at 8 and at 24 |
 | `make model` | model-checks the slot-ownership protocol with rumur (outside CI, under 2 minutes) |
 | `make flow` | synthesis through detailed placement, with the layout picture |
-| `make flow-routed` | the flow on to scan chains, clock tree, global and detailed routing, fill and GDS (`FINAL_FROM=eco` adds the post-route repair stage, whose route does not converge yet) |
+| `make flow-routed` | the flow on to scan chains, clock tree, global and detailed routing, extraction, post-route repair and its route, fill and GDS (`FINAL_FROM=droute` leaves out the repair) |
 | `make flow-eco-gds` | the production revision `lra_eco` from `lra`'s final database, to GDS |
 | `make flow-handoff`, `make flow-handoff-eco` | each revision's hand-off views in `build/flow/lra/handoff/REVISION`, with the abstract check |
 | `make signoff` | rebuilds both revisions to GDS and their hand-off views, signs both off whole, and runs the project's own checks on both, side by side (`SIGNOFF_ARGS=--record` to record the run; logs in `build/signoff`) |
