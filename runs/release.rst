@@ -101,3 +101,6 @@ it needed brought new setup, transition, SRAM slew and routing misses on the net
 power split (closing run): the macros take 124.8 mW, 44.8 mW from the SRAM view and the 8 mW a macro that the
 sign-off adds on top; the clock tree 29.4 mW, the registers 32.4 mW, the repair buffers about 36 mW, of which
 13.8 mW on the SRAM read data, whose lane registers lie 0.6 to 1.2 mm from the read pins.
+
+``runs/signoff.csv`` holds the ``lra`` figures that this run's ``--record`` wrote; its ``lra_eco`` rows are
+still the closing run's.
