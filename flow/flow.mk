@@ -102,8 +102,8 @@ flow-eco-repair: flow-extract
 # Route the changed nets in a session that holds the other nets' wires as fixed shapes, and read the result back
 # into a database. The clock nets stay held unless their pins changed. lra routes every other signal net again,
 # because on the closing route a held route of 797 nets stood at about 270 markers east of the middle macro row
-# after 16 rounds (record "Routing on a routed database"); lra_eco routes only the nets near its changes, in
-# two passes at most.
+# after 16 rounds (record "Routing on a routed database"). lra_eco does the same, since its held route of the
+# nets near its changes stood at 1,435 markers after one pass and 2,847 in the second (record "Release run").
 HELD_ROUNDS ?= 20
 HELD_THREADS ?= 12
 HELD := flow/held_route.py flow/held_merge.tcl flow/settings.tcl $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
@@ -145,7 +145,7 @@ flow-eco-repair-revision: flow-views
 
 flow-eco-route-revision: flow-eco-repair-revision
 	@$(STAGE) lra_eco_route $(HELD) $(addprefix $(ECO_OUT)/lra_eco_placed.,def nets cells) -- \
-		$(call held_route,$(ECO_OUT)/lra_eco_placed,$(ECO_OUT)/lra_eco_routed,$(FLOW_OUT)/reports/lra_eco.drc.rpt,changed,2)
+		$(call held_route,$(ECO_OUT)/lra_eco_placed,$(ECO_OUT)/lra_eco_routed,$(FLOW_OUT)/reports/lra_eco.drc.rpt,all,1)
 
 flow-eco-revision: flow-eco-route-revision
 	@$(STAGE) lra_eco flow/final.tcl $(COMMON) $(KIT) $(ECO_OUT)/lra_eco_routed.odb -- \
