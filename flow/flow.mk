@@ -7,7 +7,7 @@ FLOW_FROM ?=
 
 KIT_REF := $(PDK_ROOT)/sky130A/libs.ref
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
-FLOW_STAGES := synth scan floorplan pins pdn taps place repair detail chains cts groute droute extract eco final gds
+FLOW_STAGES := synth scan floorplan pins pdn taps place repair detail chains cts groute droute extract eco resize final gds
 
 export FLOW_DIR := flow
 export FLOW_OUT := $(FLOW_BUILD)/lra
@@ -27,7 +27,7 @@ COMMON := flow/kit.tcl flow/settings.tcl $(LIB_SS) $(LIB_FF) $(TECH_LEF) $(CELL_
 TIMING := flow/parasitics.tcl flow/report.tcl constraints/lra_flow.sdc constraints/lra_clock.tcl constraints/lra_ports.tcl /opt/signoff/sdc.tcl
 KIT := $(SRAM_LIB) $(SRAM_LIB_FAST) $(SRAM_LEF)
 
-.PHONY: flow flow-ci flow-kit flow-redo flow-image flow-notes flow-notes-routed flow-routed flow-extract flow-eco-repair flow-eco flow-eco-repair-revision flow-eco-route-revision flow-eco-revision flow-eco-gds flow-image-routed flow-views flow-handoff \
+.PHONY: flow flow-ci flow-kit flow-redo flow-image flow-notes flow-notes-routed flow-routed flow-extract flow-eco-repair flow-eco flow-resize-repair flow-eco-repair-revision flow-eco-route-revision flow-eco-revision flow-eco-gds flow-image-routed flow-views flow-handoff \
 	$(addprefix flow-,$(FLOW_STAGES))
 
 flow: flow-detail flow-image
@@ -114,8 +114,16 @@ flow-eco: flow-eco-repair
 	@$(STAGE) eco $(HELD) $(addprefix $(FLOW_OUT)/eco_placed.,def nets cells) -- \
 		$(call held_route,$(FLOW_OUT)/eco_placed,$(FLOW_OUT)/eco,$(FLOW_OUT)/reports/eco.drc.rpt,all,4)
 
+# Resize the drivers that the post-route repair sized without wires, and route their nets around the held wires
+flow-resize-repair: flow-eco
+	@$(STAGE) resize_repair flow/resize.tcl flow/clocked.tcl flow/reroute.tcl flow/abutment.tcl $(COMMON) $(KIT) $(TIMING) \
+		$(FLOW_OUT)/eco.odb -- $(OPENROAD) flow/resize.tcl
+flow-resize: flow-resize-repair
+	@$(STAGE) resize $(HELD) $(addprefix $(FLOW_OUT)/resize_placed.,def nets cells) -- \
+		$(call held_route,$(FLOW_OUT)/resize_placed,$(FLOW_OUT)/resize,$(FLOW_OUT)/reports/resize.drc.rpt,changed,2)
+
 # Fill the repaired route
-FINAL_FROM ?= eco
+FINAL_FROM ?= resize
 flow-final: flow-$(FINAL_FROM)
 	@$(STAGE) final flow/final.tcl $(COMMON) $(KIT) $(FLOW_OUT)/$(FINAL_FROM).odb -- \
 		env FINAL_FROM=$(FINAL_FROM) FINAL_TO=final $(OPENROAD) flow/final.tcl
