@@ -115,12 +115,13 @@ flow-eco: flow-eco-repair
 		$(call held_route,$(FLOW_OUT)/eco_placed,$(FLOW_OUT)/eco,$(FLOW_OUT)/reports/eco.drc.rpt,all,4)
 
 # Resize the drivers that the post-route repair sized without wires, and route their nets around the held wires
+# in one pass: a second pass, with the nets near the first one's 43 markers freed, stood at 211 after ten rounds.
 flow-resize-repair: flow-eco
 	@$(STAGE) resize_repair flow/resize.tcl flow/clocked.tcl flow/reroute.tcl flow/abutment.tcl $(COMMON) $(KIT) $(TIMING) \
 		$(FLOW_OUT)/eco.odb -- $(OPENROAD) flow/resize.tcl
 flow-resize: flow-resize-repair
 	@$(STAGE) resize $(HELD) $(addprefix $(FLOW_OUT)/resize_placed.,def nets cells) -- \
-		$(call held_route,$(FLOW_OUT)/resize_placed,$(FLOW_OUT)/resize,$(FLOW_OUT)/reports/resize.drc.rpt,changed,2)
+		$(call held_route,$(FLOW_OUT)/resize_placed,$(FLOW_OUT)/resize,$(FLOW_OUT)/reports/resize.drc.rpt,changed,1)
 
 # Fill the repaired route
 FINAL_FROM ?= resize
