@@ -53,7 +53,7 @@ Findings
      - The SRAM's Liberty limits ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns. At the slow corner the best buffer gives 43 ps and a scan flop 76 ps, so 180 or more macro pins fail and ``repair_design`` stops (RSZ-0090). The macro's other inputs default to 0.5 ns, tighter than the block's 1.5 ns.
      - high
      - The flow reads a run-time copy of the view without the 0.04 ns limit, the SDC holds every macro input to 0.5 ns, the address pins are listed as macro pins with that reason, and ``wmask0`` is tied high.
-     - the own SRAM input slew check of ``make signoff`` (worst 0.480 ns at ss in the closing run; 1.565 ns at ``addr1[0]`` of bank 6 in the release run, after ``lra``'s second route) and its electrical check
+     - the own SRAM input slew check of ``make signoff`` (worst 0.480 ns at ss in the closing run; 1.565 ns at ``addr1[0]`` of bank 6 in the release run, after ``lra``'s second route; 0.556 ns at ``din0[6]`` of bank 6 in the resize run, one pin over 0.5 ns) and its electrical check
      - fails
    * - 6
      - Exactly eight words cannot be judged at the trailer. Frame A followed by frame B with its ``link_first`` lost is 16 words with one first. Judged at the trailer, A is marked valid. Judged one word later, a depth of 8 overflows on every back-to-back pair.
@@ -83,7 +83,7 @@ Findings
      - A base repaired only to 1.5 ns and 40 ps leaves two cells between 1.0 and 1.5 ns on each of about 690 long bus bits. That is about 1,400 changes, above the ECO's 3% (about 1,290 logic instances at the synthesized size).
      - medium
      - The base flow repairs data nets toward 1.0 ns, and hold with 20 ps of extra margin where that is cheap. The 3% counts logic instances only.
-     - the own ECO change count of ``make signoff``: 690 of 61,352 instances (1.12%) on the closing run; 277 in the release run, whose base repairs toward 1.0 ns and with 70 ps of hold margin
+     - the own ECO change count of ``make signoff``: 690 of 61,352 instances (1.12%) on the closing run; 277 in the release run, whose base repairs toward 1.0 ns and with 70 ps of hold margin; 1,111 of 63,441 (1.75%) in the resize run, of which 221 by the script and 890 diodes of its route's antenna round
      - passes
    * - 11
      - The unit estimates sum to about 29,000 cells at a depth of 16, and a depth of 24 adds only about 4,000, so the allowed range cannot reach 36,000 by the plan's own numbers.

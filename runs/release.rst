@@ -52,7 +52,8 @@ at 1,435. Pass 2 freed 4,789 nets near those markers (3,031 of them held before)
 16; its antenna round restarted at 50,473 and was at 2,847 after round 6 when these records were written. The
 revision was therefore not signed off in this run, and its own checks were not run. A held route does not
 converge here, and the production revision may not route its whole netlist again, since its clock tree must
-keep its wires; routing the changed nets with only the clock nets held would meet both and is the next step.
+keep its wires; routing the changed nets with only the clock nets held would meet both and is the next step. The
+resize run did that (record "Repeaters sized without wires").
 
 Sign-off of ``lra``
 -------------------

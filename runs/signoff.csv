@@ -1,30 +1,30 @@
 name,figure,value
 lra,bench_cycles_per_event,8
 lra,bench_release_latency_cycles,5
-lra,cell_area_um2,631788
+lra,cell_area_um2,632250
 lra,core_area_um2,7.38892e+06
 lra,die_area_um2,7.53173e+06
 lra,excepted_endpoints,0
 lra,exceptions,2
-lra,hold_slack_ns,0.040971
+lra,hold_slack_ns,0.042066
 lra,period_ns,12.475
-lra,power_mw,239.815
-lra,setup_slack_ns,-0.463563
+lra,power_mw,239.851
+lra,setup_slack_ns,0.090291
 lra,synth_cells,42905
 lra,timed_endpoints,40452
-lra,wire_length_um,4.86529e+06
+lra,wire_length_um,4.86355e+06
 lra_eco,bench_cycles_per_event,8
 lra_eco,bench_release_latency_cycles,5
-lra_eco,cell_area_um2,628027
+lra_eco,cell_area_um2,635951
 lra_eco,core_area_um2,7.38892e+06
 lra_eco,die_area_um2,7.53173e+06
-lra_eco,eco_changed_fraction,0.0112484
+lra_eco,eco_changed_fraction,0.00343589
 lra_eco,excepted_endpoints,0
 lra_eco,exceptions,2
-lra_eco,hold_slack_ns,-0.057565
+lra_eco,hold_slack_ns,0.039191
 lra_eco,period_ns,12.475
-lra_eco,power_mw,239.33
-lra_eco,setup_slack_ns,-0.335941
+lra_eco,power_mw,240.135
+lra_eco,setup_slack_ns,0.069254
 lra_eco,synth_cells,42905
 lra_eco,timed_endpoints,40452
-lra_eco,wire_length_um,4.91174e+06
+lra_eco,wire_length_um,4.8473e+06
