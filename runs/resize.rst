@@ -18,8 +18,9 @@ driven by a repeater that the post-route repair added (``wire21324`` to ``wire21
 ``load_slew21384``): 20 are ``clkbuf_1`` and 3 ``clkbuf_2``, on nets of 302 to 1,585 um. The 22 capacitance
 pins are the same repeaters' outputs, and the worst setup path (``link_data[11]`` to
 ``g_link[0].u_rx.word_in[11]_reg``) runs through ``wire21421``, a ``clkbuf_1`` that drives 1,529 um to the
-receiver with 11 diodes on the net (5.39 ns at ss). The receiver's input registers lie 1.2 to 1.8 mm from
-their ports on the west edge (``link_data[11]`` at 0, 2,214 um; the register at 1,158, 1,567 um).
+receiver with 11 diodes on the net (5.39 ns at ss). Lane 0's receiver input registers lie far from their
+ports on the west edge: ``link_data[11]`` stands at 0, 2,214 um and its register at 1,158, 1,567 um (1.8 mm
+apart in x and y), ``word_in[8]_reg`` 1.4 mm from its port.
 
 The repair stage reads the detailed route's extracted parasitics. The nets that it creates have none, and the
 tool says so in its log:
@@ -29,8 +30,9 @@ tool says so in its log:
    [WARNING EST-0027] no estimated parasitics. Using wire load models.
 
 so every new repeater's output was timed as a net without wire, and the smallest master met its limit. The
-route itself did not lengthen the other nets on the path: the 164 nets of the release run's slew report that
-the detailed route already had came to 50,687 um in the final route against 50,916 um before it.
+route after the repair did not lengthen the nets that the detailed route already had: the 164 such nets in the
+release run's slew report (which also lists SRAM pins against the view's own limits) came to 50,687 um in the
+final route against 50,916 um before it.
 
 Trials on a copy of the detailed route, the repair stage only, at 2 threads:
 

@@ -83,9 +83,9 @@ Open items:
   the ECO script already has, but a change there routes every signal net again.
 - `lra_eco`: 915 pins between 1.0 and 1.274 ns at ss. The ECO repairs transition to the limit without margin,
   and its route of every signal net lengthens nets a little after it.
-- The receivers' input registers lie 1.2 to 1.8 mm from their ports on the west edge, and the SRAM read
-  registers 0.6 to 1.2 mm from the read pins, against the plan; both cost repair buffers, and the second about
-  14 mW on the read data.
+- Lane 0's receiver input registers lie far from their ports on the west edge (1.4 and 1.8 mm for the two
+  that were read), and the SRAM read registers 0.6 to 1.2 mm from the read pins, against the plan; both cost
+  repair buffers, and the second about 14 mW on the read data.
 - The placement stages pad only `conb_1`; `and2_0` needs the same padding (npc.2), which the post-route repair
   applies by moving one cell of each such pair.
 - The sign-off's lock check ran from a clone outside the project folder and compared nothing (N/A).
