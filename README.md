@@ -76,7 +76,8 @@ Open items:
   `lra_eco` route every signal net again around the held clock tree (2 h 48 min and 2 h 31 min with an
   antenna round). Those routes leave most of their markers and shorts between signal nets and held clock
   wires, which the route may not move; 3 of the release run's 4 such shorts lie at cells that the repair
-  changed or added, which suggests the new cells' pins under held clock metal 1 (not read further). The resize stage's held route of 85 changed nets added 11 markers and 4 shorts to `lra`.
+  changed or added, which suggests the new cells' pins under held clock metal 1 (not read further). The
+  resize stage's held route of 85 changed nets added 11 markers and 4 LVS shorts to `lra`.
 - `lra`: 3 pins at 1.575 ns and one capacitance pin remain over the limits at ss. The resize stage repairs by
   the placement estimate, which reads these nets under the limit; a repair on the extracted parasitics of the
   final route would reach them. The right place of the second repair is the post-route repair itself, which
