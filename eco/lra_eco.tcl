@@ -15,17 +15,9 @@ set stage lra_eco_base
 set parasitics extracted
 source $::env(FLOW_DIR)/report.tcl
 
-# Keep the clock tree, the macros and the registers as they are. Repair may not pick a register, latch,
-# clock gate or clock buffer as a new master, so none of them is resized; marking the cells dont_touch
-# instead stops buffering in front of their data pins (RSZ-3006).
-set_dont_use [get_lib_cells {*__df* *__edf* *__sdf* *__dlx* *__dlr* *__dlclkp* *__sdlclkp* *__clkbuf* *__clkinv* *__clkdlybuf*}]
-set clock_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-        $net setDoNotTouch 1
-        lappend clock_nets $net
-    }
-}
+# Keep the clock tree, the macros and the registers as they are
+source $::env(FLOW_DIR)/frozen.tcl
+set clock_nets [hold_clock_nets]
 puts "lra_eco: [llength $clock_nets] clock nets held"
 
 # Note pins and masters before the change
@@ -34,23 +26,27 @@ set before [net_pins]
 set masters [cell_masters]
 
 # Repair to the production limits: 1.0 ns of transition, and hold against 60 ps of uncertainty with 50 ps of
-# margin, since sign-off read fast-corner hold 27 ps worse than the flow on the closing route
+# margin, since sign-off read fast-corner hold 27 ps worse than the flow on the closing route. Slew and
+# capacitance keep 5% of margin: repaired to the limit itself, 915 pins on 120 nets ended 1.0 to 1.27 ns
+# after the route of every signal net (record "Repeaters sized without wires"). A margin of 10% changed
+# 1,062 cells on that base, which with the route's diodes would pass the 3% bound; 5% changed 474.
 set eco_hold_margin 0.05
+set eco_slew_margin 5
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 # The nets that the repair creates have no extracted parasitics and are timed as if they had no wire
 # (EST-0027), which gave the base's repair clkbuf_1 repeaters on nets of up to 1.6 mm. Repair once more by the
 # placement estimate, under which those nets show their length, then read the extracted parasitics again for
 # the timing repair.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 read_spef -corner slow $out/views/lra_ss.spef
 read_spef -corner fast $out/views/lra_ff.spef
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
 place_changes $masters lra_eco
 set separated [fix_abutting $npc_pairs]
-foreach net $clock_nets { $net setDoNotTouch 0 }
+release_clock_nets $clock_nets
 
 # Count what changed against the base without its fill
 set added 0

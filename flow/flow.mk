@@ -7,7 +7,7 @@ FLOW_FROM ?=
 
 KIT_REF := $(PDK_ROOT)/sky130A/libs.ref
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
-FLOW_STAGES := synth scan floorplan pins pdn taps place repair detail chains cts groute droute extract eco resize final gds
+FLOW_STAGES := synth scan floorplan pins pdn taps place repair detail chains cts groute droute extract eco resize mend final gds
 
 export FLOW_DIR := flow
 export FLOW_OUT := $(FLOW_BUILD)/lra
@@ -109,7 +109,7 @@ HELD_THREADS ?= 12
 HELD := flow/held_route.py flow/held_merge.tcl flow/settings.tcl $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 held_route = env HELD_DEF=$(1).def HELD_NETS=$(1).nets HELD_CELLS=$(1).cells HELD_OUT=$(2).def HELD_DB=$(2).odb \
 	HELD_REPORT=$(3) HELD_RELEASE=$(4) HELD_ROUNDS=$(HELD_ROUNDS) HELD_PASSES=$(5) HELD_HALO=1 HELD_MARKER_HALO=3 \
-	HELD_THREADS=$(HELD_THREADS) HELD_ANTENNA_ROUNDS=1 sh -c 'python3 flow/held_route.py && $(OPENROAD) flow/held_merge.tcl'
+	HELD_THREADS=$(HELD_THREADS) HELD_ANTENNA_ROUNDS=$(or $(6),1) sh -c 'python3 flow/held_route.py && $(OPENROAD) flow/held_merge.tcl'
 flow-eco: flow-eco-repair
 	@$(STAGE) eco $(HELD) $(addprefix $(FLOW_OUT)/eco_placed.,def nets cells) -- \
 		$(call held_route,$(FLOW_OUT)/eco_placed,$(FLOW_OUT)/eco,$(FLOW_OUT)/reports/eco.drc.rpt,all,4)
@@ -123,9 +123,33 @@ flow-resize: flow-resize-repair
 	@$(STAGE) resize $(HELD) $(addprefix $(FLOW_OUT)/resize_placed.,def nets cells) -- \
 		$(call held_route,$(FLOW_OUT)/resize_placed,$(FLOW_OUT)/resize,$(FLOW_OUT)/reports/resize.drc.rpt,changed,1)
 
+# Mend a routed database on its extracted wires: repair the slew and capacitance faults that the extraction
+# shows, buffer SRAM inputs over their limit, and route the changed nets with those of every marker of the
+# router's check (clock nets among them) and every antenna fault around the held wires, with up to three
+# antenna rounds. Arguments: target, the target before it, stage name, database and result under the output
+# folder, and extra inputs and settings of the repair.
+define mend_stages
+.PHONY: $(1)-extract $(1)-repair $(1)
+$(1)-extract: $(2)
+	@$$(STAGE) $(3)_extract flow/rc.tcl $$(COMMON) $$(KIT) $$(RCX).max.calibre $$(RCX).min.calibre $$(FLOW_OUT)/$(4).odb -- \
+		env RCX_MAX=$$(RCX).max.calibre RCX_MIN=$$(RCX).min.calibre RC_FROM=$(4) RC_TO=$(5) $$(OPENROAD) flow/rc.tcl
+$(1)-repair: $(1)-extract
+	@$$(STAGE) $(3)_repair flow/mend.tcl flow/frozen.tcl flow/clocked.tcl flow/reroute.tcl flow/abutment.tcl $$(COMMON) $$(KIT) $$(TIMING) $(6) \
+		$$(FLOW_OUT)/$(4).odb $$(FLOW_OUT)/$(5)_slow.spef $$(FLOW_OUT)/$(5)_fast.spef -- \
+		env $(7) MEND_FROM=$(4) MEND_RC=$(5) MEND_TO=$(5)_placed $$(OPENROAD) flow/mend.tcl
+$(1): $(1)-repair
+	@$$(STAGE) $(3) $$(HELD) $$(addprefix $$(FLOW_OUT)/$(5)_placed.,def nets cells) -- \
+		$$(call held_route,$$(FLOW_OUT)/$(5)_placed,$$(FLOW_OUT)/$(5),$$(FLOW_OUT)/reports/$(3).drc.rpt,changed,1,3)
+endef
+
+# Mend the resized route twice: on the resize run the first round left 4 of 26 markers and no antenna fault,
+# and the second, on those markers' 7 nets, left none that sign-off counts (record "Mending the routed database")
+$(eval $(call mend_stages,flow-mend,flow-resize,mend,resize,mend))
+$(eval $(call mend_stages,flow-mend-again,flow-mend,mend_again,mend,mend_again))
+
 # Fill the repaired route
-FINAL_FROM ?= resize
-flow-final: flow-$(FINAL_FROM)
+FINAL_FROM ?= mend_again
+flow-final: flow-$(subst _,-,$(FINAL_FROM))
 	@$(STAGE) final flow/final.tcl $(COMMON) $(KIT) $(FLOW_OUT)/$(FINAL_FROM).odb -- \
 		env FINAL_FROM=$(FINAL_FROM) FINAL_TO=final $(OPENROAD) flow/final.tcl
 
@@ -148,7 +172,7 @@ flow-routed: flow-gds flow-image-routed
 ECO_OUT := $(FLOW_OUT)/eco
 flow-eco-repair-revision: flow-views
 	@mkdir -p $(ECO_OUT)
-	@$(STAGE) lra_eco_repair eco/lra_eco.tcl flow/clocked.tcl flow/reroute.tcl flow/abutment.tcl $(COMMON) $(KIT) $(TIMING) \
+	@$(STAGE) lra_eco_repair eco/lra_eco.tcl flow/frozen.tcl flow/clocked.tcl flow/reroute.tcl flow/abutment.tcl $(COMMON) $(KIT) $(TIMING) \
 		constraints/lra_eco_flow.sdc $(FLOW_OUT)/final.odb $(FLOW_OUT)/views/lra_ss.spef $(FLOW_OUT)/views/lra_ff.spef -- \
 		env FLOW_SDC=constraints/lra_eco_flow.sdc $(OPENROAD) eco/lra_eco.tcl
 
@@ -156,9 +180,15 @@ flow-eco-route-revision: flow-eco-repair-revision
 	@$(STAGE) lra_eco_route $(HELD) $(addprefix $(ECO_OUT)/lra_eco_placed.,def nets cells) -- \
 		$(call held_route,$(ECO_OUT)/lra_eco_placed,$(ECO_OUT)/lra_eco_routed,$(FLOW_OUT)/reports/lra_eco.drc.rpt,all,1)
 
-flow-eco-revision: flow-eco-route-revision
-	@$(STAGE) lra_eco flow/final.tcl $(COMMON) $(KIT) $(ECO_OUT)/lra_eco_routed.odb -- \
-		env FINAL_FROM=eco/lra_eco_routed FINAL_TO=eco/lra_eco $(OPENROAD) flow/final.tcl
+# Mend the ECO's markers and antenna faults as the base's mend stage does. Its slew repair stays off: on the
+# resize run's ECO it changed 89 cells in the congested region east of the middle macro row, and the route
+# around the held wires left 209 markers there.
+$(eval $(call mend_stages,flow-eco-mend-revision,flow-eco-route-revision,lra_eco_mend,eco/lra_eco_routed,eco/lra_eco_mend,\
+	constraints/lra_eco_flow.sdc,FLOW_SDC=constraints/lra_eco_flow.sdc MEND_ELECTRICAL=0))
+
+flow-eco-revision: flow-eco-mend-revision
+	@$(STAGE) lra_eco flow/final.tcl $(COMMON) $(KIT) $(ECO_OUT)/lra_eco_mend.odb -- \
+		env FINAL_FROM=eco/lra_eco_mend FINAL_TO=eco/lra_eco $(OPENROAD) flow/final.tcl
 
 flow-eco-gds: flow-eco-revision
 	@$(STAGE) lra_eco_gds flow/gds.py $(LAYOUT_TECH) $(FLOW_OUT)/eco/lra_eco.def $(CELL_GDS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) -- \
@@ -175,7 +205,8 @@ REV_SDC_lra_eco := constraints/lra_eco_func.sdc constraints/lra_eco_shift.sdc
 
 # Files handed off beside the SDC: what it sources, and the ECO script
 REV_FILES_lra := constraints/lra_clock.tcl constraints/lra_ports.tcl
-REV_FILES_lra_eco := $(REV_SDC_lra) $(REV_FILES_lra) eco/lra_eco.tcl flow/reroute.tcl flow/abutment.tcl flow/held_route.py flow/held_merge.tcl
+REV_FILES_lra_eco := $(REV_SDC_lra) $(REV_FILES_lra) eco/lra_eco.tcl flow/frozen.tcl flow/reroute.tcl flow/abutment.tcl flow/held_route.py \
+	flow/held_merge.tcl flow/rc.tcl flow/mend.tcl
 rev_constraints = $(filter constraints/%,$(REV_FILES_$(1)))
 
 # Rules that write each revision's database, DEF, netlist and GDS. Set one empty on the command line to hand
