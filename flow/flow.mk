@@ -180,15 +180,20 @@ flow-eco-route-revision: flow-eco-repair-revision
 	@$(STAGE) lra_eco_route $(HELD) $(addprefix $(ECO_OUT)/lra_eco_placed.,def nets cells) -- \
 		$(call held_route,$(ECO_OUT)/lra_eco_placed,$(ECO_OUT)/lra_eco_routed,$(FLOW_OUT)/reports/lra_eco.drc.rpt,all,1)
 
-# Mend the ECO's markers and antenna faults as the base's mend stage does. Its slew repair stays off: on the
-# resize run's ECO it changed 89 cells in the congested region east of the middle macro row, and the route
-# around the held wires left 209 markers there.
+# Mend the ECO's markers and antenna faults twice, as the base's mend stages do. Its slew repair stays off: on
+# the resize run's ECO it changed 89 cells in the congested region east of the middle macro row, and the route
+# around the held wires left 209 markers there; without it, one round took the router check's markers from 34
+# to 13 and the antenna faults from 13 to none (record "Mending the routed database").
+ECO_MEND_SDC := constraints/lra_eco_flow.sdc
+ECO_MEND_ENV := FLOW_SDC=$(ECO_MEND_SDC) MEND_ELECTRICAL=0
 $(eval $(call mend_stages,flow-eco-mend-revision,flow-eco-route-revision,lra_eco_mend,eco/lra_eco_routed,eco/lra_eco_mend,\
-	constraints/lra_eco_flow.sdc,FLOW_SDC=constraints/lra_eco_flow.sdc MEND_ELECTRICAL=0))
+	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
+$(eval $(call mend_stages,flow-eco-mend-again-revision,flow-eco-mend-revision,lra_eco_mend_again,eco/lra_eco_mend,\
+	eco/lra_eco_mend_again,$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
 
-flow-eco-revision: flow-eco-mend-revision
-	@$(STAGE) lra_eco flow/final.tcl $(COMMON) $(KIT) $(ECO_OUT)/lra_eco_mend.odb -- \
-		env FINAL_FROM=eco/lra_eco_mend FINAL_TO=eco/lra_eco $(OPENROAD) flow/final.tcl
+flow-eco-revision: flow-eco-mend-again-revision
+	@$(STAGE) lra_eco flow/final.tcl $(COMMON) $(KIT) $(ECO_OUT)/lra_eco_mend_again.odb -- \
+		env FINAL_FROM=eco/lra_eco_mend_again FINAL_TO=eco/lra_eco $(OPENROAD) flow/final.tcl
 
 flow-eco-gds: flow-eco-revision
 	@$(STAGE) lra_eco_gds flow/gds.py $(LAYOUT_TECH) $(FLOW_OUT)/eco/lra_eco.def $(CELL_GDS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) -- \
