@@ -53,8 +53,8 @@ Findings
      - The SRAM's Liberty limits ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns. At the slow corner the best buffer gives 43 ps and a scan flop 76 ps, so 180 or more macro pins fail and ``repair_design`` stops (RSZ-0090). The macro's other inputs default to 0.5 ns, tighter than the block's 1.5 ns.
      - high
      - The flow reads a run-time copy of the view without the 0.04 ns limit, the SDC holds every macro input to 0.5 ns, the address pins are listed as macro pins with that reason, and ``wmask0`` is tied high.
-     - the own SRAM input slew check of ``make signoff`` (worst 0.480 ns at ss in the closing run; 1.565 ns at ``addr1[0]`` of bank 6 in the release run, after ``lra``'s second route; 0.556 ns at ``din0[6]`` of bank 6 in the resize run, one pin over 0.5 ns) and its electrical check
-     - fails
+     - the own SRAM input slew check of ``make signoff`` (worst 0.480 ns at ss in the closing run; 1.565 ns at ``addr1[0]`` of bank 6 in the release run, after ``lra``'s second route; 0.556 ns at ``din0[6]`` of bank 6 in the resize run, one pin over 0.5 ns; 0.456 ns at ``addr0[6]`` of bank 3 in the mend run, after the mend stage buffered ``din0[6]`` beside its pin) and its electrical check
+     - passes on ``lra`` (mend run)
    * - 6
      - Exactly eight words cannot be judged at the trailer. Frame A followed by frame B with its ``link_first`` lost is 16 words with one first. Judged at the trailer, A is marked valid. Judged one word later, a depth of 8 overflows on every back-to-back pair.
      - medium
@@ -137,7 +137,7 @@ Findings
      - An insertion-delay estimate that treats the trunk as a chain misses the cost of each split. A ``clkbuf_16`` driving two 1 mm branches takes about 0.73 ns against 0.48 ns for a single 1 mm stage, so the path to the far corner reaches about 3.57 ns, above the specification's 3.5 ns.
      - medium
      - The trunk is measured after the tree, not estimated. The tree now uses ``clkinv_16`` stages on the spine, one for each side of it in each channel, feeding 32 taps, with clusters of at most 41 registers below them; it measured 2.99 ns at the latest register at ss with placement parasitics.
-     - the own clock insertion check: 3.63 ns at ss in the closing run, 3.24 ns in the release run after the post-route repair resized the trunk's inverters
+     - the own clock insertion check: 3.63 ns at ss in the closing run, 3.24 ns in the release run after the post-route repair resized the trunk's inverters, and 3.24 ns in the mend run
      - passes
    * - 20
      - The cancel round trip, from the release notice in r - 1 to a writer's compare and back to the scoreboard in one cycle, was missing from the plan's timing table. With the release at mid-height in the east and the writer of bank 0, about 6.2 mm of wire leaves about 4.3 ns, and a placement in a corner could leave about 1.3 ns.

@@ -13,9 +13,10 @@ built to the base limits. ``lra_eco`` is the production revision, made from the 
 script that repairs hold with 60 ps of uncertainty and transition to 1.0 ns. Both describe one cell named
 ``lra``, so you read the views of one revision at a time.
 
-The block is not signed off yet. Neither revision has passed sign-off.
-The measured figures come from the resize run, recorded in run record "Repeaters sized without wires", unless
-their row names another, and they stand once, in the table of section Measured figures.
+The engineering revision ``lra`` is signed off: SIGNOFF PASS in the mend run, recorded in run record "Mending
+the routed database". The production revision ``lra_eco`` is not. The measured figures of ``lra`` come from
+the mend run and those of ``lra_eco`` from the resize run, recorded in run record "Repeaters sized without
+wires", unless their row names another, and they stand once, in the table of section Measured figures.
 
 Outline and pins
 ----------------
@@ -265,13 +266,14 @@ view that holds every SRAM input to 0.5 ns instead. Every SRAM arc with an input
 ``lra_eco``). The project's own check (``make own-sram-slew``) measures the transition at every SRAM input against
 0.5 ns. In the closing run it read 0.480 ns at worst; in the release run, whose post-route repair routed every
 signal net again, it read 1.565 ns at ``addr1[0]`` of bank 6 on ``lra``, with 8 pins over 0.5 ns; in the resize
-run 0.556 ns at ``din0[6]`` of bank 6 on ``lra`` (one pin over) and 0.486 ns on ``lra_eco``.
+run 0.556 ns at ``din0[6]`` of bank 6 on ``lra`` (one pin over) and 0.486 ns on ``lra_eco``; in the mend run,
+after the mend stage buffered ``din0[6]`` beside its pin, 0.456 ns on ``lra``.
 
 Measured figures
 ----------------
 
-Runs are named as in the run table. The resize run is recorded in run record "Repeaters sized without
-wires", the release run in "Release run", the closing run in "Closing flow". Figures marked as estimates rest on the typical-only SRAM view or on the 8 mW macro power.
+Runs are named as in the run table. The mend run is recorded in run record "Mending the routed database", the
+resize run in "Repeaters sized without wires", the release run in "Release run", the closing run in "Closing flow". Figures marked as estimates rest on the typical-only SRAM view or on the 8 mW macro power.
 
 .. list-table::
    :header-rows: 1
@@ -291,8 +293,8 @@ wires", the release run in "Release run", the closing run in "Closing flow". Fig
      - release
    * - standard-cell area without taps and fill
      -
-     - 632,250 um2 (``lra``), 635,951 um2 (``lra_eco``)
-     - resize
+     - 632,284 um2 (``lra``), 635,951 um2 (``lra_eco``)
+     - mend; ``lra_eco`` resize
    * - clock insertion delay at ss, extracted wires, earliest to latest register
      - 3.5 ns
      - 2.01 to 3.24 ns (latest ``g_link[8].u_rx.u_buffer.words[245]_reg``) on ``lra``; the same tree, up to
@@ -300,25 +302,26 @@ wires", the release run in "Release run", the closing run in "Closing flow". Fig
      - release; ``lra_eco`` resize
    * - clock insertion delay at ff, extracted wires, earliest to latest register
      -
-     - 0.75 to 1.16 ns (release); up to 1.17 ns on ``lra`` and 1.18 ns on ``lra_eco`` in the resize run
-     - release, resize
+     - 0.75 to 1.16 ns (release); up to 1.17 ns on ``lra`` in the mend run and 1.18 ns on ``lra_eco`` in the
+       resize run
+     - release, mend, resize
    * - port registers from the mean arrival
      - 300 ps, 500 ps with a macro on the path
-     - within the limits (sign-off ``clocks`` passed on both revisions), 349 ps at most on ``lra``, 344 ps
+     - within the limits (sign-off ``clocks`` passed on both revisions), 348 ps at most on ``lra``, 344 ps
        on ``lra_eco``
-     - resize
+     - mend; ``lra_eco`` resize
    * - setup slack at ss, estimate
      - 0 ns or more
      - +0.090 ns (``lra``), +0.069 ns (``lra_eco``)
-     - resize
+     - mend; ``lra_eco`` resize
    * - hold slack at ff, estimate
      - 0 ns or more
      - +0.042 ns (``lra``), +0.039 ns at 60 ps of uncertainty (``lra_eco``)
-     - resize
+     - mend; ``lra_eco`` resize
    * - pins over the transition and capacitance limits at ss
      - none
-     - 3 and 1 at 1.5 ns (``lra``), 915 and none at 1.0 ns (``lra_eco``)
-     - resize
+     - none at 1.5 ns (``lra``), 915 and none at 1.0 ns (``lra_eco``)
+     - mend; ``lra_eco`` resize
    * - scan flops and chain lengths
      - ten chains within one flop
      - 9,625 flops, 963 in chains 0 to 4 and 962 in chains 5 to 9, every chain shifted in simulation
@@ -330,11 +333,11 @@ wires", the release run in "Release run", the closing run in "Closing flow". Fig
    * - power on the sustained workload, estimate
      -
      - 239.9 mW (``lra``), 240.1 mW (``lra_eco``), 124.8 mW of it in the macros
-     - resize
+     - mend; ``lra_eco`` resize
    * - static drop on each rail, estimate
      - 3% (54 mV)
      - 0.64% (11.5 mV) on both revisions
-     - resize
+     - mend; ``lra_eco`` resize
    * - static drop on each rail on the earlier floorplan, estimate
      - 3% (54 mV)
      - 1.87% (33.6 mV) on ``VPWR``, 1.83% on ``VGND``
@@ -343,13 +346,14 @@ wires", the release run in "Release run", the closing run in "Closing flow". Fig
 Open items
 ----------
 
-The block is not signed off. These items stand between it and sign-off, or affect you as its user:
+``lra`` is signed off; ``lra_eco`` is not. These items stand between ``lra_eco`` and sign-off, or affect you as
+the block's user:
 
-- ``lra`` misses transition and capacitance (3 and 1 pins at ss), routing (26 markers), antenna (22 nets),
-  DRC (m1.2 10, m1.1 2) and LVS (8 shorts); ``lra_eco`` misses transition (915 pins between 1.0 and 1.274 ns
-  at ss), routing (22 markers), antenna (13 nets), DRC (m1.2 6) and LVS (6 shorts). Setup and hold pass on
-  both. Neither GDS is clean, and you should not place either in a tape-out database.
-- One SRAM data pin exceeds the view's 0.5 ns input transition on ``lra`` (0.556 ns).
+- ``lra_eco`` misses transition (915 pins between 1.0 and 1.274 ns at ss), routing (22 markers), antenna (13
+  nets), DRC (m1.2 6) and LVS (6 shorts) in the resize run. Setup and hold pass. Its GDS is not clean, and you
+  should not place it in a tape-out database.
+- ``lra``'s sign-off ran on a build that continued earlier runs' stages, not on one made from a clean checkout
+  at one commit.
 - The static drop share between the parent and the block has not been agreed.
 - The sign-off adds 8 mW a macro on top of the SRAM view's own power, so the power figure counts each macro at
   about 12.5 mW; logic and clock take about 115 mW against the plan's 40 mW.

@@ -29,6 +29,7 @@ closing lra_eco     73255bf  ECO, GDS      -0.336              not read   -0.058
 release             765e792  GDS           -0.464              -1.510     +0.041             0           15          631,788
 resize              56df1de  GDS           +0.090              0          +0.042             0           26          632,250
 resize lra_eco      56df1de  ECO, GDS      +0.069              0          +0.039             0           22          635,951
+mend                29fc4f7  GDS           +0.090              0          +0.042             0           0           632,284
 ==================  =======  ============  ==================  =========  =================  ==========  ==========  ===============
 
 Placement timing uses ideal clocks, and placement is detailed placement. Overflow is the three-round
@@ -46,7 +47,8 @@ repair; its route stopped (DRT-0206). The edge and timing runs are trials of the
 timing-driven and repairs a third under it, which commit 26c1f46 keeps; their scripts differ from that
 commit's only in those settings. Records: "First synthesis and the elastic-buffer depth", "Placement runs",
 "First routing pass", "First sign-off run", "Second routing pass", "Third routing pass", "Routing on a routed
-database", "Closing flow", "Release run" and "Repeaters sized without wires". The closing rows are the sign-off's figures of the closing run (flow at
+database", "Closing flow", "Release run", "Repeaters sized without wires" and "Mending the routed
+database". The closing rows are the sign-off's figures of the closing run (flow at
 26c1f46 through the detailed route, finished at 73255bf); their DRC figure is the router's count, and the
 lra_eco row's hold is at 60 ps of uncertainty. The release rows are the sign-off's figures of the release run
 (record "Release run": flow at 26c1f46 through the extraction of the detailed route, post-route repair and route
@@ -55,4 +57,7 @@ in a session with held wires also counts its conflicts with them (269). The resi
 figures of the resize run (record "Repeaters sized without wires": the release run's build through the
 post-route repair and its route, the resize stage and the rest at 56df1de, ``lra``'s sign-off again at
 6172f4a, ``lra_eco``'s at 6d32ea1); their DRC figure is the sign-off's routing check, and the lra_eco row's hold is
-at 60 ps of uncertainty.
+at 60 ps of uncertainty. The mend rows are the
+sign-off's figures of the mend run (record "Mending the routed database": the resize run's build through the
+resize stage, the two mend rounds and the rest of ``lra`` at 29fc4f7); their DRC figure is the sign-off's
+routing check.

@@ -7,89 +7,91 @@ eight cycles (10.02 million events a second) to the trigger-algorithm neighbor. 
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 1ccf84e. The block ships in two revisions from one
-routed database: the engineering revision `lra` at the base limits, and the production revision `lra_eco`,
-which a script (`eco/lra_eco.tcl`) makes from `lra`'s final database with 60 ps of hold uncertainty and a
-1.0 ns transition limit. The figures below come from the resize run (record "Repeaters sized without wires" in
-`runs/`), whose build continued the release run's (record "Release run"): the stages through the post-route
-repair and its route of every signal net have the same content at every later commit and were not run again
-(started empty at commit 26c1f46 through the detailed route and its extraction, the repair and its route at
-765e792). The stage `resize` and everything after it, both revisions' sign-off with `--record` and the
-project's own checks ran at commit 56df1de, whose flow is that of this commit. Each sign-off ran again with
-`--record` once the rows of `signoff/pending` that no longer had a fault under them were gone: `lra` at
-6172f4a (slack), `lra_eco` at 6d32ea1 (slack, parasitics). Runs table in `runs/runs.rst`.
+The engineering revision `lra` is **signed off**: SIGNOFF PASS in the mend run at commit 29fc4f7, whose flow
+is that of this commit. That run was not made from a clean checkout: its build continued the resize run's
+(record "Repeaters sized without wires"), whose stages through the post-route repair and its route have the
+same content at every later commit and were not run again (started empty at commit 26c1f46 through the
+detailed route and its extraction, the repair and its route at 765e792, the stage `resize` at 56df1de). The
+two new mend stages, the fill, the views, the sign-off with `--record` and the project's own checks ran at
+29fc4f7 (record "Mending the routed database" in `runs/`). The production revision `lra_eco` is **not signed
+off**. The RTL is frozen at commit 1ccf84e. The block ships in two revisions from one routed database: `lra`
+at the base limits, and `lra_eco`, which a script (`eco/lra_eco.tcl`) makes from `lra`'s final database with
+60 ps of hold uncertainty and a 1.0 ns transition limit. Runs table in `runs/runs.rst`.
 
-The resize run's verdicts:
+The verdicts, `lra` from the mend run and `lra_eco` from the resize run (its ECO on the resize run's base):
 
-    SIGNOFF OPEN lra (not signed off): 23 passed; open: routing, antenna, drc, lvs, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS lra: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
     SIGNOFF OPEN lra_eco (not signed off): 24 passed; open: routing, antenna, drc, lvs, electrical; not applicable: lock, rebuilt, levels, faults, record
 
-The project's own checks on `lra` passed except SRAM input slew (0.556 ns at ss against 0.5 ns, one pin):
-scan shift through all ten chains, the four-state simulation, clock insertion (3.24 ns at ss), hold-buffer
-share, floorplan, each with its self-test. The own checks on `lra_eco` all passed, with the ECO's change
-count (1.75% of the base's instances; 890 of the 1,111 changes are the diodes of its route's antenna round)
-and its unmoved clock tree, macros and registers. Nothing is signed off, and `signoff run --release` was not
-run.
+The project's own checks on `lra` all passed in the mend run: scan shift through all ten chains, the
+four-state simulation, clock insertion (3.24 ns at ss), hold-buffer share, SRAM input slew (0.456 ns at
+worst) and floorplan, each with its self-test. The own checks on `lra_eco` all passed in the resize run, with
+the ECO's change count (1.75% of the base's instances; 890 of the 1,111 changes are the diodes of its route's
+antenna round) and its unmoved clock tree, macros and registers. `signoff run signoff/lra.toml --release`:
+see the open items.
 
 ![Routed layout](runs/lra_routed.png)
 
-The picture shows the cells of the resize run's final `lra` database (taps, diodes and fill left out):
+The picture shows the cells of the mend run's final `lra` database (taps, diodes and fill left out):
 receivers in red, writers in light red, lanes and position map in blue, framer and monitor in green,
 scoreboard in purple, release in orange, other logic and the clock tree in grey, SRAM macros in light grey.
 
-| Target | Specification | `lra` | `lra_eco` |
+| Target | Specification | `lra` (mend run) | `lra_eco` (resize run) |
 |---|---|---|---|
 | Events | one every 8 cycles | 8.000 cycles an event | 8.000 cycles an event |
 | Release to first beat | at most 6 cycles | 5 cycles | 5 cycles |
 | Bench runs | all pass | 15 of 15; gate-level 24 of 24 | 15 of 15; gate-level 24 of 24 |
 | Coverage, mutants | 90% of lines and branches; mutants caught | 99.6%, 99.5%; 100% | same RTL and bench |
-| Cells | about 36,000 (corrected to about 43,000) | 42,905 synthesized; 63,431 placed | 64,435 placed |
+| Cells | about 36,000 (corrected to about 43,000) | 42,905 synthesized; 63,440 placed | 64,435 placed |
 | Outline | 1.4:1, 7.456 to 7.607 mm2 (goal) | 3,243.08 by 2,322.40 um, 7.532 mm2 (goal passes) | same outline |
 | Global-route overflow | none | 0 | (base route) |
-| Detailed routing | clean | 26 markers (13 met1 spacing, 10 met1 and 3 met2 shorts) | 22 markers (11 met1 spacing, 11 met1 shorts), each against a clock wire |
-| DRC | clean | m1.2 10, m1.1 2; SRAMs as black boxes | m1.2 6; SRAMs as black boxes |
-| LVS | clean | 8 shorts (at least 1 against a clock net) | 6 shorts (the 5 named each against a clock net) |
-| Antennas | none over the ratio | 22 nets | 13 nets |
+| Detailed routing | clean | clean (passes) | 22 markers (11 met1 spacing, 11 met1 shorts), each against a clock wire |
+| DRC | clean | clean (passes); SRAMs as black boxes | m1.2 6; SRAMs as black boxes |
+| LVS | clean | clean (passes) | 6 shorts (the 5 named each against a clock net) |
+| Antennas | none over the ratio | none (passes) | 13 nets |
 | Setup at ss | not negative | +0.090 ns (passes) | +0.069 ns (passes) |
-| Hold at ss, tt, ff | not negative (`lra_eco` at 60 ps of uncertainty) | +0.233, +0.098, +0.042 ns (passes) | +0.210, +0.073, +0.039 ns (passes) |
-| Max transition and capacitance | 1.5 ns (`lra_eco` 1.0 ns) | 3 slew pins (1.575 ns) and 1 capacitance pin at ss | 915 slew pins at ss (worst 1.274 ns); capacitance passes |
+| Hold at ss, tt, ff | not negative (`lra_eco` at 60 ps of uncertainty) | +0.220, +0.098, +0.042 ns (passes) | +0.210, +0.073, +0.039 ns (passes) |
+| Max transition and capacitance | 1.5 ns (`lra_eco` 1.0 ns) | none over (passes); worst 0.456 ns at ss | 915 slew pins at ss (worst 1.274 ns); capacitance passes |
 | Clock insertion at ss (own check) | at most 3.5 ns | 3.24 ns; 1.17 ns at ff | 3.29 ns; 1.18 ns at ff |
-| Port registers and clock-pin slew | within the sign-off's limits | pass | pass |
+| Port registers and clock-pin slew | within the sign-off's limits | pass (port registers 348 ps from the mean at ss) | pass |
 | Static IR drop | 3% a rail | 0.64% (11.5 mV) | 0.64% (11.5 mV) |
 | Power on the workload | estimate | 239.9 mW | 240.1 mW |
 | Hold buffers (own check) | under 8% of cell area | 0.68% (428 cells) | 0.78% (495 cells) |
-| SRAM input slew at ss (own check) | at most 0.5 ns | 0.556 ns (1 pin over) | 0.486 ns (passes) |
+| SRAM input slew at ss (own check) | at most 0.5 ns | 0.456 ns (passes) | 0.486 ns (passes) |
 | Scan shift, four-state (own checks) | every chain, no unknown output | pass, pass | pass, pass |
 | ECO changes (own check) | at most 3% | | 1,111 of 63,441 (1.75%): 114 cells and 890 diodes added, 107 resized |
 | Clock tree, macros, registers unmoved | ECO keeps them | | 0 changes among 11,306 instances and 1,251 clock nets (own check and sign-off's frozen check pass) |
 
-All figures are from the resize run. The SRAM view has one typical corner, and its input-slew tables stop at
-0.04 ns, so SRAM timing at every corner and at the measured input slews is extrapolated.
+The `lra` column is the mend run's (commit 29fc4f7), the `lra_eco` column the resize run's (commit 56df1de,
+its ECO on the resize run's base; the ECO script has changed since). The SRAM view has one typical corner, and
+its input-slew tables stop at 0.04 ns, so SRAM timing at every corner and at the measured input slews is
+extrapolated.
 
 Open items:
 
-- Neither revision is signed off. Both miss routing, LVS, antenna and DRC, and `lra` misses transition and
-  capacitance at ss by a little, `lra_eco` transition at ss: the figures are in the table and in
-  `signoff/pending`.
+- `lra_eco` is not signed off: it misses routing, LVS, antenna, DRC and transition at ss in the resize run
+  (figures in the table and in `signoff/pending`). Its ECO script now repairs transition with 5% margin and
+  mends its route twice as `lra`'s flow does; that form has not yet been signed off.
+- The mend run is not a run from a clean checkout at one commit: the stages through `resize` come from the
+  resize and release runs' build (their content is unchanged since). From an empty build the flow takes over
+  8 hours here (the post-route repair routes every signal net again in 2 h 48 min, the ECO in 2 h 31 min).
 - Routing again on a routed database: a route of only the changed nets with every other net held as fixed
   wiring does not converge east of the middle macro row, so the post-route repair of `lra` and the ECO of
-  `lra_eco` route every signal net again around the held clock tree (2 h 48 min and 2 h 31 min with an
-  antenna round). Those routes leave most of their markers and shorts between signal nets and held clock
-  wires, which the route may not move; 3 of the release run's 4 such shorts lie at cells that the repair
-  changed or added, which suggests the new cells' pins under held clock metal 1 (not read further). The
-  resize stage's held route of 85 changed nets added 11 markers and 4 LVS shorts to `lra`.
-- `lra`: 3 pins at 1.575 ns and one capacitance pin remain over the limits at ss. The resize stage repairs by
-  the placement estimate, which reads these nets under the limit; a repair on the extracted parasitics of the
-  final route would reach them. The right place of the second repair is the post-route repair itself, which
-  the ECO script already has, but a change there routes every signal net again.
-- `lra_eco`: 915 pins between 1.0 and 1.274 ns at ss. The ECO repairs transition to the limit without margin,
-  and its route of every signal net lengthens nets a little after it.
+  `lra_eco` route every signal net again around the held clock tree. Those routes leave markers, most of them
+  between signal nets and held clock wires beside cells that a repair changed. The mend stages clear them:
+  they list the nets of every marker of the router's own check, clock nets among them, and route them again
+  around the other nets' held wires; clock nets routed so keep their cells, places and sinks.
+- `lra_eco`: 915 pins between 1.0 and 1.274 ns at ss in the resize run, on 120 nets, 110 of which the ECO did
+  not change: its route of every signal net lengthens them. A slew repair in the mend stage, after that route,
+  changed 89 cells in the congested region and its held route left 209 markers there, so the ECO's repair
+  keeps a 5% margin instead (474 cells on the resize run's base, against 1,062 at 10%).
 - Lane 0's receiver input registers lie far from their ports on the west edge (1.4 and 1.8 mm for the two
   that were read), and the SRAM read registers 0.6 to 1.2 mm from the read pins, against the plan; both cost
   repair buffers, and the second about 14 mW on the read data.
 - The placement stages pad only `conb_1`; `and2_0` needs the same padding (npc.2), which the post-route repair
   applies by moving one cell of each such pair.
-- The sign-off's lock check ran from a clone outside the project folder and compared nothing (N/A).
+- The mend run's sign-off ran from a clone outside the project folder, where the lock check compares nothing
+  (N/A).
 - Placement does not follow the plan's regions: fences per unit stopped global placement (GPL-0304).
 - The handed-off SDC sources the sign-off's `sdc.tcl` by its installed path, which the parent team needs too.
 - Power is 239.9 mW against the plan's estimate of 120 mW. The sign-off adds the specification's 8 mW a
@@ -99,8 +101,10 @@ Open items:
 - Repeated code: `flow/held_merge.tcl` repeats the supply connection rules of `flow/pdn.tcl`, and
   `flow/rounds.tcl` still sets two settings of the earlier post-route route that no stage reads. Both
   `flow/pdn.tcl` and `flow/rounds.tcl` are inputs of the stages up to the detailed route, which were not run
-  again. `flow/resize.tcl` repeats the change count of `eco/lra_eco.tcl`; a shared procedure would go into
-  `flow/reroute.tcl`, an input of the post-route repair, which was not run again.
+  again. `flow/resize.tcl` repeats the change count of `eco/lra_eco.tcl` and the clock-net hold of
+  `flow/frozen.tcl`; `flow/resize.tcl` and `flow/reroute.tcl`, where a shared count would go, are inputs of
+  stages that were not run again. `flow/reroute.tcl`'s marker-net reader splits a marker's sources as a Tcl
+  list, which drops the escapes of bracketed net names; `flow/mend.tcl` reads them as text.
 
 ## Building and testing
 
@@ -122,8 +126,8 @@ detailed placement with the floorplan check and its self-test, and runs `signoff
 | `make bench-eb-depth` | the same with `EB_DEPTH` at 8 and at 24 |
 | `make model` | model-checks the slot-ownership protocol with rumur (outside CI, under 2 minutes) |
 | `make flow` | synthesis through detailed placement, with the layout picture |
-| `make flow-routed` | the flow on to scan chains, clock tree, global and detailed routing, extraction, post-route repair and its route, the resize of its weak repeaters, fill and GDS (`FINAL_FROM=eco` leaves out the resize, `FINAL_FROM=droute` the repair too) |
-| `make flow-eco-gds` | the production revision `lra_eco` from `lra`'s final database, to GDS |
+| `make flow-routed` | the flow on to scan chains, clock tree, global and detailed routing, extraction, post-route repair and its route, the resize of its weak repeaters, two mend rounds on the extracted route, fill and GDS (`FINAL_FROM=mend` leaves out the second mend round, `FINAL_FROM=resize` both, `FINAL_FROM=eco` the resize too) |
+| `make flow-eco-gds` | the production revision `lra_eco` from `lra`'s final database, with its two mend rounds, to GDS |
 | `make flow-handoff`, `make flow-handoff-eco` | each revision's hand-off views in `build/flow/lra/handoff/REVISION`, with the abstract check |
 | `make signoff` | rebuilds both revisions to GDS and their hand-off views, signs both off whole, and runs the project's own checks on both, side by side (`SIGNOFF_ARGS=--record` to record the run; logs in `build/signoff`) |
 | `make own-checks` | the project's own checks: four-state and scan shift simulations, clock insertion and slew, SRAM input slew, hold buffers, floorplan, each with its self-test |
