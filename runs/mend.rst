@@ -92,8 +92,20 @@ Sign-off of ``lra``
    PASS  drc          3 of 3 items passed, 1529 s
    SIGNOFF PASS lra: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The lock check is not applicable there because that run's folder has no lock beside it. The project's own
-checks, on the same build:
+The lock check is not applicable there because that run's folder has no lock beside it. The release bars
+were then applied to the same build from the project folder, with the rows of ``signoff/pending`` and the
+recorded figures that commit 0778b71 commits (``signoff run signoff/lra.toml -D flow=... -j 4 --release``, in
+1,453 s); there the lock is compared and the record check compares the recorded figures:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  routing      6 of 6 items passed, 825 s
+   PASS  drc          3 of 3 items passed, 1453 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS lra: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks, on the same build:
 
 .. code-block:: text
 

@@ -27,8 +27,10 @@ The project's own checks on `lra` all passed in the mend run: scan shift through
 four-state simulation, clock insertion (3.24 ns at ss), hold-buffer share, SRAM input slew (0.456 ns at
 worst) and floorplan, each with its self-test. The own checks on `lra_eco` all passed in the resize run, with
 the ECO's change count (1.75% of the base's instances; 890 of the 1,111 changes are the diodes of its route's
-antenna round) and its unmoved clock tree, macros and registers. `signoff run signoff/lra.toml --release`:
-see the open items.
+antenna round) and its unmoved clock tree, macros and registers. The release bars, applied to the mend
+run's build from the project folder with the lock compared (`signoff run signoff/lra.toml --release`):
+
+    SIGNOFF PASS lra: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 ![Routed layout](runs/lra_routed.png)
 
@@ -90,8 +92,8 @@ Open items:
   repair buffers, and the second about 14 mW on the read data.
 - The placement stages pad only `conb_1`; `and2_0` needs the same padding (npc.2), which the post-route repair
   applies by moving one cell of each such pair.
-- The mend run's sign-off ran from a clone outside the project folder, where the lock check compares nothing
-  (N/A).
+- The mend run's sign-off with `--record` ran from a clone outside the project folder, where the lock check
+  compares nothing (N/A); the release run on the same build, from the project folder, compared it (passes).
 - Placement does not follow the plan's regions: fences per unit stopped global placement (GPL-0304).
 - The handed-off SDC sources the sign-off's `sdc.tcl` by its installed path, which the parent team needs too.
 - Power is 239.9 mW against the plan's estimate of 120 mW. The sign-off adds the specification's 8 mW a
