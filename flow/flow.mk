@@ -188,8 +188,8 @@ ECO_MEND_SDC := constraints/lra_eco_flow.sdc
 ECO_MEND_ENV := FLOW_SDC=$(ECO_MEND_SDC) MEND_ELECTRICAL=0
 $(eval $(call mend_stages,flow-eco-mend-revision,flow-eco-route-revision,lra_eco_mend,eco/lra_eco_routed,eco/lra_eco_mend,\
 	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
-$(eval $(call mend_stages,flow-eco-mend-again-revision,flow-eco-mend-revision,lra_eco_mend_again,eco/lra_eco_mend,\
-	eco/lra_eco_mend_again,$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
+$(eval $(call mend_stages,flow-eco-mend-again-revision,flow-eco-mend-revision,lra_eco_mend_again,eco/lra_eco_mend,eco/lra_eco_mend_again,\
+	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
 
 flow-eco-revision: flow-eco-mend-again-revision
 	@$(STAGE) lra_eco flow/final.tcl $(COMMON) $(KIT) $(ECO_OUT)/lra_eco_mend_again.odb -- \
