@@ -14,9 +14,8 @@ script that repairs hold with 60 ps of uncertainty and transition to 1.0 ns. Bot
 ``lra``, so you read the views of one revision at a time.
 
 The engineering revision ``lra`` is signed off: SIGNOFF PASS in the mend run, recorded in run record "Mending
-the routed database". The production revision ``lra_eco`` is not. The measured figures of ``lra`` come from
-the mend run and those of ``lra_eco`` from the resize run, recorded in run record "Repeaters sized without
-wires", unless their row names another, and they stand once, in the table of section Measured figures.
+the routed database". The production revision ``lra_eco`` is not. The measured figures come from the mend run
+unless their row names another, and they stand once, in the table of section Measured figures.
 
 Outline and pins
 ----------------
@@ -267,7 +266,7 @@ view that holds every SRAM input to 0.5 ns instead. Every SRAM arc with an input
 0.5 ns. In the closing run it read 0.480 ns at worst; in the release run, whose post-route repair routed every
 signal net again, it read 1.565 ns at ``addr1[0]`` of bank 6 on ``lra``, with 8 pins over 0.5 ns; in the resize
 run 0.556 ns at ``din0[6]`` of bank 6 on ``lra`` (one pin over) and 0.486 ns on ``lra_eco``; in the mend run,
-after the mend stage buffered ``din0[6]`` beside its pin, 0.456 ns on ``lra``.
+after the mend stage buffered ``din0[6]`` beside its pin, 0.456 ns on ``lra`` and 0.485 ns on ``lra_eco``.
 
 Measured figures
 ----------------
@@ -293,35 +292,34 @@ resize run in "Repeaters sized without wires", the release run in "Release run",
      - release
    * - standard-cell area without taps and fill
      -
-     - 632,284 um2 (``lra``), 635,951 um2 (``lra_eco``)
-     - mend; ``lra_eco`` resize
+     - 632,284 um2 (``lra``), 637,858 um2 (``lra_eco``)
+     - mend
    * - clock insertion delay at ss, extracted wires, earliest to latest register
      - 3.5 ns
      - 2.01 to 3.24 ns (latest ``g_link[8].u_rx.u_buffer.words[245]_reg``) on ``lra``; the same tree, up to
-       3.29 ns, on ``lra_eco``
-     - release; ``lra_eco`` resize
+       3.24 ns on ``lra`` and 3.32 ns on ``lra_eco`` in the mend run
+     - release; mend
    * - clock insertion delay at ff, extracted wires, earliest to latest register
      -
-     - 0.75 to 1.16 ns (release); up to 1.17 ns on ``lra`` in the mend run and 1.18 ns on ``lra_eco`` in the
-       resize run
-     - release, mend, resize
+     - 0.75 to 1.16 ns (release); up to 1.17 ns on ``lra`` and 1.19 ns on ``lra_eco`` in the mend run
+     - release, mend
    * - port registers from the mean arrival
      - 300 ps, 500 ps with a macro on the path
-     - within the limits (sign-off ``clocks`` passed on both revisions), 348 ps at most on ``lra``, 344 ps
+     - within the limits (sign-off ``clocks`` passed on both revisions), 348 ps at most on ``lra``, 361 ps
        on ``lra_eco``
-     - mend; ``lra_eco`` resize
+     - mend
    * - setup slack at ss, estimate
      - 0 ns or more
-     - +0.090 ns (``lra``), +0.069 ns (``lra_eco``)
-     - mend; ``lra_eco`` resize
+     - +0.090 ns (``lra``), -0.017 ns on one endpoint (``lra_eco``, open)
+     - mend
    * - hold slack at ff, estimate
      - 0 ns or more
-     - +0.042 ns (``lra``), +0.039 ns at 60 ps of uncertainty (``lra_eco``)
-     - mend; ``lra_eco`` resize
+     - +0.042 ns (``lra``), +0.032 ns at 60 ps of uncertainty (``lra_eco``)
+     - mend
    * - pins over the transition and capacitance limits at ss
      - none
-     - none at 1.5 ns (``lra``), 915 and none at 1.0 ns (``lra_eco``)
-     - mend; ``lra_eco`` resize
+     - none at 1.5 ns (``lra``), 462 and none at 1.0 ns (``lra_eco``)
+     - mend
    * - scan flops and chain lengths
      - ten chains within one flop
      - 9,625 flops, 963 in chains 0 to 4 and 962 in chains 5 to 9, every chain shifted in simulation
@@ -332,12 +330,12 @@ resize run in "Repeaters sized without wires", the release run in "Release run",
      - ``route-4``
    * - power on the sustained workload, estimate
      -
-     - 239.9 mW (``lra``), 240.1 mW (``lra_eco``), 124.8 mW of it in the macros
-     - mend; ``lra_eco`` resize
+     - 239.9 mW (``lra``), 240.3 mW (``lra_eco``), 124.8 mW of it in the macros
+     - mend
    * - static drop on each rail, estimate
      - 3% (54 mV)
      - 0.64% (11.5 mV) on both revisions
-     - mend; ``lra_eco`` resize
+     - mend
    * - static drop on each rail on the earlier floorplan, estimate
      - 3% (54 mV)
      - 1.87% (33.6 mV) on ``VPWR``, 1.83% on ``VGND``
@@ -349,9 +347,9 @@ Open items
 ``lra`` is signed off; ``lra_eco`` is not. These items stand between ``lra_eco`` and sign-off, or affect you as
 the block's user:
 
-- ``lra_eco`` misses transition (915 pins between 1.0 and 1.274 ns at ss), routing (22 markers), antenna (13
-  nets), DRC (m1.2 6) and LVS (6 shorts) in the resize run. Setup and hold pass. Its GDS is not clean, and you
-  should not place it in a tape-out database.
+- ``lra_eco`` misses transition (462 pins between 1.0 and 1.34 ns at ss) and setup at ss by 17 ps on one
+  endpoint, the enable of the clock gate ``u_release.u_snapshot_gate``. Routing, DRC, LVS, antenna and hold
+  pass. Its views are built but not signed off.
 - ``lra``'s sign-off ran on a build that continued earlier runs' stages, not on one made from a clean checkout
   at one commit.
 - The static drop share between the parent and the block has not been agreed.

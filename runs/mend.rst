@@ -6,7 +6,8 @@ extracted wires, and reads what the route left in the router's own check rather 
 began from that run's build: the stages through ``resize`` have the same content at every commit of this pass
 and were not run again. The new stages ``mend`` and ``mend_again``, the fill, the views and ``lra``'s
 sign-off with ``--record`` and own checks ran at commit 29fc4f7, at 12 threads for routing and 8 for the other
-sessions. Trials ran on copies of the resize run's databases in
+sessions. The production revision's repair, route, two mend rounds, fill, views, sign-off with
+``--record`` and own checks ran on that base at commit 2980331, whose base flow is that of 29fc4f7. Trials ran on copies of the resize run's databases in
 scratch folders at 3 to 8 threads; a held route at 8 threads gave the same DEF, byte for byte, as the flow's
 at 12.
 
@@ -152,3 +153,86 @@ read 0.959 ns at the median and 0.502 to 1.279 ns in all, so the route of every 
 most of them slower. The other 10 are nets that the ECO changed, 4 of them driven by ``buf_1``. The ECO's repair therefore keeps a 5%
 margin now (474 cells changed on the resize run's base, against 1,062 at 10%, which with the route's diodes
 would pass the 3% bound), and the mend stages take out markers and antenna faults only.
+
+The run of the production revision
+-----------------------------------
+
+On the mend run's base, the ECO's repair with 5% margin found 514 slew faults, resized 326 cells and added 143
+buffers, then 1 more by the placement estimate, 1 setup buffer and 73 hold buffers: 218 cells added and 326
+resized in 107 s. Its route of every signal net around the 1,251 held clock nets took 7,229 s with one
+antenna round and left 207 router markers. The router check on its result found 25 markers above li1:
+
+==========================  ===================================  ===================================
+Step                        ``lra_eco_mend``                     ``lra_eco_mend_again``
+==========================  ===================================  ===================================
+Router check, above li1     25 markers, 20 nets (5 trunk kept)   8 markers, 3 nets (5 trunk kept)
+Antenna nets                14                                   0
+Nets routed                 34                                   3
+Router markers, end         14 after an antenna round            0
+Router check after it       8                                    6 (5 trunk, 1 single-net)
+Stage time                  37 + 64 + 216 s                      36 + 63 + 41 s
+==========================  ===================================  ===================================
+
+The marker that the check still finds apart from the trunk's is a met1 spacing marker on ``net12282`` alone
+at 3,093.20, 1,432.15 um.
+
+Sign-off of ``lra_eco``
+-----------------------
+
+``signoff run signoff/lra_eco.toml -D flow=build/flow -j 10 --record`` at commit 2980331, with the rows of
+``signoff/pending`` for routing, LVS, antenna and DRC removed and the transition row brought to this run, in
+1,408 s:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 190 s
+   OPEN  electrical   17 of 19 items passed, 207 s
+   FAIL  slack        35 of 36 items passed, 210 s
+           fail setup/func/ss_100C_1v60: -0.016629 ns (at least 0), u_config.active_gap[1]_reg/Q to u_release.u_snapshot_gate.u_cell/GATE; 1 of 19892 endpoints miss, by 0.01663 ns in all
+   PASS  frozen       5 of 5 items passed, 235 s
+   PASS  routing      6 of 6 items passed, 394 s
+   PASS  lvs          10 of 10 items passed, 792 s
+   PASS  drc          3 of 3 items passed, 1408 s
+   SIGNOFF FAIL lra_eco (not signed off): 27 passed; failed: slack; open: electrical; not applicable: lock, rebuilt, levels, faults, record
+
+The setup miss is the clock gate's enable that the plan names as the setup risk: the gate's clock arrives
+1.10 ns after the edge, the launching register's 2.62 ns, and the path runs through 16 cells, 5 of them
+buffers. The ECO's setup repair read it met on the base's extracted wires, and the route of every signal net
+lengthened it. Once the miss stood in ``signoff/pending`` (row ``lra_eco:slack``), the sign-off ran again with
+``--record`` (``-j 8``, its own ``--out``) on the same build:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1429 s
+   SIGNOFF OPEN lra_eco (not signed off): 27 passed; open: slack, electrical; not applicable: lock, rebuilt, levels, faults, record
+
+The project's own checks on ``lra_eco``:
+
+.. code-block:: text
+
+   OWN_CLOCK PASS: func ss, insertion delay up to 3.32 ns (limit 3.5 ns, extracted parasitics), no clock-path slew limit
+   OWN_SRAM_SLEW PASS: 570 pins on 10 macros, extracted parasitics, worst 0.485 ns at g_link[6].u_bank.u_sram/csb1, 0 over 0.5 ns, 530 beyond the view's 0.04 ns tables
+   OWN_HOLD_BUFFERS PASS: hold buffers are 0.79 % of cell area (501 cells, 5014.8 of 637858.0 um2), limit under 8 %
+   OWN_CHECKS PASS
+   OWN_ECO_COUNT PASS: 1139 added, 0 removed, 326 resized, 1465 of 63451 base instances (2.31 %), at most 1903 (3 %)
+   OWN_ECO_FROZEN PASS: 0 changes among 11307 frozen instances (clock tree, clock sinks, macros, registers) and 1251 clock nets
+
+with scan shift and the four-state simulation passing and each self-test failing on its bad input. Of the
+1,139 added instances, 921 are diodes of the route's and the mend rounds' antenna repair; the sign-off's
+frozen check counts 218 added, 326 resized and 127 moved cells (0.85%).
+
+=========================  =====================================  =====================================
+Class (``lra_eco``)        Resize run                             Mend run
+=========================  =====================================  =====================================
+Setup at ss / tt / ff      +0.069 / +2.607 / +3.588 ns            -0.017 / +2.601 / +3.584 ns
+Hold at ss / tt / ff       +0.210 / +0.073 / +0.039 ns            +0.156 / +0.043 / +0.032 ns
+Slew pins over 1.0 ns, ss  915 (worst 1.274 ns)                   462 (worst 1.34 ns)
+Routing markers            22                                     0 (passes)
+LVS                        6 shorts                               clean (passes)
+DRC                        m1.2 6                                 clean (passes)
+Antennas                   13 nets                                0 (passes)
+ECO changes (own count)    1,111 of 63,441 (1.75%)                1,465 of 63,451 (2.31%)
+Clock insertion at ss      3.29 ns                                3.32 ns
+Power                      240.1 mW                               240.3 mW
+=========================  =====================================  =====================================
+

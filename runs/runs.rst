@@ -30,6 +30,7 @@ release             765e792  GDS           -0.464              -1.510     +0.041
 resize              56df1de  GDS           +0.090              0          +0.042             0           26          632,250
 resize lra_eco      56df1de  ECO, GDS      +0.069              0          +0.039             0           22          635,951
 mend                29fc4f7  GDS           +0.090              0          +0.042             0           0           632,284
+mend lra_eco        2980331  ECO, GDS      -0.017              -0.017     +0.032             0           0           637,858
 ==================  =======  ============  ==================  =========  =================  ==========  ==========  ===============
 
 Placement timing uses ideal clocks, and placement is detailed placement. Overflow is the three-round
@@ -59,5 +60,5 @@ post-route repair and its route, the resize stage and the rest at 56df1de, ``lra
 6172f4a, ``lra_eco``'s at 6d32ea1); their DRC figure is the sign-off's routing check, and the lra_eco row's hold is
 at 60 ps of uncertainty. The mend rows are the
 sign-off's figures of the mend run (record "Mending the routed database": the resize run's build through the
-resize stage, the two mend rounds and the rest of ``lra`` at 29fc4f7); their DRC figure is the sign-off's
-routing check.
+resize stage, the two mend rounds and the rest of ``lra`` at 29fc4f7, ``lra_eco`` at 2980331); their DRC
+figure is the sign-off's routing check, and the lra_eco row's hold is at 60 ps of uncertainty.

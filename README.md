@@ -8,26 +8,28 @@ eight cycles (10.02 million events a second) to the trigger-algorithm neighbor. 
 ## Status
 
 The engineering revision `lra` is **signed off**: SIGNOFF PASS in the mend run at commit 29fc4f7, whose flow
-is that of this commit. That run was not made from a clean checkout: its build continued the resize run's
+of `lra` is that of this commit. That run was not made from a clean checkout: its build continued the resize run's
 (record "Repeaters sized without wires"), whose stages through the post-route repair and its route have the
 same content at every later commit and were not run again (started empty at commit 26c1f46 through the
 detailed route and its extraction, the repair and its route at 765e792, the stage `resize` at 56df1de). The
 two new mend stages, the fill, the views, the sign-off with `--record` and the project's own checks ran at
 29fc4f7 (record "Mending the routed database" in `runs/`). The production revision `lra_eco` is **not signed
-off**. The RTL is frozen at commit 1ccf84e. The block ships in two revisions from one routed database: `lra`
-at the base limits, and `lra_eco`, which a script (`eco/lra_eco.tcl`) makes from `lra`'s final database with
-60 ps of hold uncertainty and a 1.0 ns transition limit. Runs table in `runs/runs.rst`.
+off**; its ECO, route, mend rounds, sign-off with `--record` and own checks ran on that base at commit 2980331,
+whose flow is that of this commit. The RTL is frozen at commit 1ccf84e. The block ships in two revisions
+from one routed database: `lra` at the base limits, and `lra_eco`, which a script (`eco/lra_eco.tcl`, with
+the mend stages after its route) makes from `lra`'s final database with 60 ps of hold uncertainty and a
+1.0 ns transition limit. Runs table in `runs/runs.rst`.
 
-The verdicts, `lra` from the mend run and `lra_eco` from the resize run (its ECO on the resize run's base):
+The mend run's verdicts:
 
     SIGNOFF PASS lra: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
-    SIGNOFF OPEN lra_eco (not signed off): 24 passed; open: routing, antenna, drc, lvs, electrical; not applicable: lock, rebuilt, levels, faults, record
+    SIGNOFF OPEN lra_eco (not signed off): 27 passed; open: slack, electrical; not applicable: lock, rebuilt, levels, faults, record
 
 The project's own checks on `lra` all passed in the mend run: scan shift through all ten chains, the
 four-state simulation, clock insertion (3.24 ns at ss), hold-buffer share, SRAM input slew (0.456 ns at
-worst) and floorplan, each with its self-test. The own checks on `lra_eco` all passed in the resize run, with
-the ECO's change count (1.75% of the base's instances; 890 of the 1,111 changes are the diodes of its route's
-antenna round) and its unmoved clock tree, macros and registers. The release bars, applied to the mend
+worst) and floorplan, each with its self-test. The own checks on `lra_eco` all passed too, with the ECO's change
+count (2.31% of the base's instances; 921 of the 1,465 changes are the diodes of its route's and mend rounds'
+antenna repair) and its unmoved clock tree, macros and registers. The release bars, applied to the mend
 run's build from the project folder with the lock compared (`signoff run signoff/lra.toml --release`):
 
     SIGNOFF PASS lra: 30 passed; not applicable: frozen, rebuilt, levels, faults
@@ -38,42 +40,41 @@ The picture shows the cells of the mend run's final `lra` database (taps, diodes
 receivers in red, writers in light red, lanes and position map in blue, framer and monitor in green,
 scoreboard in purple, release in orange, other logic and the clock tree in grey, SRAM macros in light grey.
 
-| Target | Specification | `lra` (mend run) | `lra_eco` (resize run) |
+| Target | Specification | `lra` | `lra_eco` |
 |---|---|---|---|
 | Events | one every 8 cycles | 8.000 cycles an event | 8.000 cycles an event |
 | Release to first beat | at most 6 cycles | 5 cycles | 5 cycles |
 | Bench runs | all pass | 15 of 15; gate-level 24 of 24 | 15 of 15; gate-level 24 of 24 |
 | Coverage, mutants | 90% of lines and branches; mutants caught | 99.6%, 99.5%; 100% | same RTL and bench |
-| Cells | about 36,000 (corrected to about 43,000) | 42,905 synthesized; 63,440 placed | 64,435 placed |
+| Cells | about 36,000 (corrected to about 43,000) | 42,905 synthesized; 63,441 placed | 64,580 placed |
 | Outline | 1.4:1, 7.456 to 7.607 mm2 (goal) | 3,243.08 by 2,322.40 um, 7.532 mm2 (goal passes) | same outline |
 | Global-route overflow | none | 0 | (base route) |
-| Detailed routing | clean | clean (passes) | 22 markers (11 met1 spacing, 11 met1 shorts), each against a clock wire |
-| DRC | clean | clean (passes); SRAMs as black boxes | m1.2 6; SRAMs as black boxes |
-| LVS | clean | clean (passes) | 6 shorts (the 5 named each against a clock net) |
-| Antennas | none over the ratio | none (passes) | 13 nets |
-| Setup at ss | not negative | +0.090 ns (passes) | +0.069 ns (passes) |
-| Hold at ss, tt, ff | not negative (`lra_eco` at 60 ps of uncertainty) | +0.220, +0.098, +0.042 ns (passes) | +0.210, +0.073, +0.039 ns (passes) |
-| Max transition and capacitance | 1.5 ns (`lra_eco` 1.0 ns) | none over (passes); worst 0.456 ns at ss | 915 slew pins at ss (worst 1.274 ns); capacitance passes |
-| Clock insertion at ss (own check) | at most 3.5 ns | 3.24 ns; 1.17 ns at ff | 3.29 ns; 1.18 ns at ff |
-| Port registers and clock-pin slew | within the sign-off's limits | pass (port registers 348 ps from the mean at ss) | pass |
+| Detailed routing | clean | clean (passes) | clean (passes) |
+| DRC | clean | clean (passes); SRAMs as black boxes | clean (passes); SRAMs as black boxes |
+| LVS | clean | clean (passes) | clean (passes) |
+| Antennas | none over the ratio | none (passes) | none (passes) |
+| Setup at ss, tt, ff | not negative | +0.090, +2.550, +3.555 ns (passes) | -0.017 ns at ss on 1 endpoint (misses); +2.601, +3.584 ns |
+| Hold at ss, tt, ff | not negative (`lra_eco` at 60 ps of uncertainty) | +0.220, +0.098, +0.042 ns (passes) | +0.156, +0.043, +0.032 ns (passes) |
+| Max transition and capacitance | 1.5 ns (`lra_eco` 1.0 ns) | none over (passes); worst 0.456 ns at ss | 462 slew pins at ss (worst 1.34 ns); capacitance passes |
+| Clock insertion at ss (own check) | at most 3.5 ns | 3.24 ns; 1.17 ns at ff | 3.32 ns; 1.19 ns at ff |
+| Port registers and clock-pin slew | within the sign-off's limits | pass (port registers 348 ps from the mean at ss) | pass (361 ps) |
 | Static IR drop | 3% a rail | 0.64% (11.5 mV) | 0.64% (11.5 mV) |
-| Power on the workload | estimate | 239.9 mW | 240.1 mW |
-| Hold buffers (own check) | under 8% of cell area | 0.68% (428 cells) | 0.78% (495 cells) |
-| SRAM input slew at ss (own check) | at most 0.5 ns | 0.456 ns (passes) | 0.486 ns (passes) |
+| Power on the workload | estimate | 239.9 mW | 240.3 mW |
+| Hold buffers (own check) | under 8% of cell area | 0.68% (428 cells) | 0.79% (501 cells) |
+| SRAM input slew at ss (own check) | at most 0.5 ns | 0.456 ns (passes) | 0.485 ns (passes) |
 | Scan shift, four-state (own checks) | every chain, no unknown output | pass, pass | pass, pass |
-| ECO changes (own check) | at most 3% | | 1,111 of 63,441 (1.75%): 114 cells and 890 diodes added, 107 resized |
-| Clock tree, macros, registers unmoved | ECO keeps them | | 0 changes among 11,306 instances and 1,251 clock nets (own check and sign-off's frozen check pass) |
+| ECO changes (own check) | at most 3% | | 1,465 of 63,451 (2.31%): 218 cells and 921 diodes added, 326 resized |
+| Clock tree, macros, registers unmoved | ECO keeps them | | 0 changes among 11,307 instances and 1,251 clock nets (own check and sign-off's frozen check pass) |
 
-The `lra` column is the mend run's (commit 29fc4f7), the `lra_eco` column the resize run's (commit 56df1de,
-its ECO on the resize run's base; the ECO script has changed since). The SRAM view has one typical corner, and
+All figures are from the mend run: `lra` at commit 29fc4f7, `lra_eco` at 2980331. The SRAM view has one typical corner, and
 its input-slew tables stop at 0.04 ns, so SRAM timing at every corner and at the measured input slews is
 extrapolated.
 
 Open items:
 
-- `lra_eco` is not signed off: it misses routing, LVS, antenna, DRC and transition at ss in the resize run
-  (figures in the table and in `signoff/pending`). Its ECO script now repairs transition with 5% margin and
-  mends its route twice as `lra`'s flow does; that form has not yet been signed off.
+- `lra_eco` is not signed off: it misses transition at ss (462 pins between 1.0 and 1.34 ns) and setup at ss
+  by 17 ps on one endpoint, the enable of the clock gate `u_release.u_snapshot_gate`, whose clock arrives
+  1.5 ns before the launching register's (figures in the table and in `signoff/pending`).
 - The mend run is not a run from a clean checkout at one commit: the stages through `resize` come from the
   resize and release runs' build (their content is unchanged since). From an empty build the flow takes over
   8 hours here (the post-route repair routes every signal net again in 2 h 48 min, the ECO in 2 h 31 min).
@@ -83,10 +84,13 @@ Open items:
   between signal nets and held clock wires beside cells that a repair changed. The mend stages clear them:
   they list the nets of every marker of the router's own check, clock nets among them, and route them again
   around the other nets' held wires; clock nets routed so keep their cells, places and sinks.
-- `lra_eco`: 915 pins between 1.0 and 1.274 ns at ss in the resize run, on 120 nets, 110 of which the ECO did
-  not change: its route of every signal net lengthens them. A slew repair in the mend stage, after that route,
-  changed 89 cells in the congested region and its held route left 209 markers there, so the ECO's repair
-  keeps a 5% margin instead (474 cells on the resize run's base, against 1,062 at 10%).
+- `lra_eco` transition: 915 pins over 1.0 ns in the resize run, on 120 nets, 110 of which the ECO did not
+  change: its route of every signal net lengthens them. A slew repair in the mend stage, after that route,
+  changed 89 cells in the congested region and its held route left 209 markers there (trial on the resize
+  run's ECO), so the ECO's repair keeps a 5% margin instead, which halved the count to 462 (worst 1.34 ns); a
+  10% margin changed 1,062 cells on the resize run's base, which with the route's diodes would pass the 3%
+  bound. A setup repair on the extracted wires after the route, which would reach the clock-gate path, is not
+  in the mend stage.
 - Lane 0's receiver input registers lie far from their ports on the west edge (1.4 and 1.8 mm for the two
   that were read), and the SRAM read registers 0.6 to 1.2 mm from the read pins, against the plan; both cost
   repair buffers, and the second about 14 mW on the read data.
