@@ -1,15 +1,15 @@
 Mending the routed database
 ===========================
 
-This pass mends the resize run's routed database (record "Repeaters sized without wires") on its own
-extracted wires, and reads what the route left in the router's own check rather than in its round count. It
-began from that run's build: the stages through ``resize`` have the same content at every commit of this pass
-and were not run again. The new stages ``mend`` and ``mend_again``, the fill, the views and ``lra``'s
-sign-off with ``--record`` and own checks ran at commit 29fc4f7, at 12 threads for routing and 8 for the other
-sessions. The production revision's repair, route, two mend rounds, fill, views, sign-off with
-``--record`` and own checks ran on that base at commit 2980331, whose base flow is that of 29fc4f7. Trials ran on copies of the resize run's databases in
-scratch folders at 3 to 8 threads; a held route at 8 threads gave the same DEF, byte for byte, as the flow's
-at 12.
+This pass mends the resize run's routed database (record "Repeaters sized without wires") on its own extracted
+wires, and reads what the route left in the router's own check rather than in its round count. It began from
+that run's build: the stages through ``resize`` have the same content at every commit of this pass and were not
+run again. The new stages ``mend`` and ``mend_again``, the fill, the views and ``lra``'s sign-off with
+``--record`` and own checks ran at commit 29fc4f7, at 12 threads for routing and 8 for the other sessions. The
+production revision's repair, route, two mend rounds, fill, views, sign-off with ``--record`` and own checks ran
+on that base at commit 2980331, whose base flow is that of 29fc4f7. Trials ran on copies of the resize run's
+databases in scratch folders at 3 to 8 threads; a held route at 8 threads gave the same DEF, byte for byte, as
+the flow's at 12.
 
 Cause
 -----
@@ -147,12 +147,12 @@ Two trials on the resize run's production database showed why its mend repairs n
 - Without the slew repair, one round took the router check's markers from 34 to 13 and the antenna nets from
   13 to none.
 
-Its 915 slew pins over 1.0 ns lie on 120 nets. 110 of them are nets that the ECO did not change; on the
-base's extracted route the slowest pin of the 88 of them that were looked up (names with brackets were not)
-read 0.959 ns at the median and 0.502 to 1.279 ns in all, so the route of every signal net after the ECO made
-most of them slower. The other 10 are nets that the ECO changed, 4 of them driven by ``buf_1``. The ECO's repair therefore keeps a 5%
-margin now (474 cells changed on the resize run's base, against 1,062 at 10%, which with the route's diodes
-would pass the 3% bound), and the mend stages take out markers and antenna faults only.
+Its 915 slew pins over 1.0 ns lie on 120 nets. 110 of them are nets that the ECO did not change; on the base's
+extracted route the slowest pin of the 88 of them that were looked up (names with brackets were not) read 0.959
+ns at the median and 0.502 to 1.279 ns in all, so the route of every signal net after the ECO made most of them
+slower. The other 10 are nets that the ECO changed, 4 of them driven by ``buf_1``. The ECO's repair therefore
+keeps a 5% margin now (474 cells changed on the resize run's base, against 1,062 at 10%, which with the route's
+diodes would pass the 3% bound), and the mend stages take out markers and antenna faults only.
 
 The run of the production revision
 -----------------------------------
