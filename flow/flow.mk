@@ -191,9 +191,28 @@ $(eval $(call mend_stages,flow-eco-mend-revision,flow-eco-route-revision,lra_eco
 $(eval $(call mend_stages,flow-eco-mend-again-revision,flow-eco-mend-revision,lra_eco_mend_again,eco/lra_eco_mend,eco/lra_eco_mend_again,\
 	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
 
-flow-eco-revision: flow-eco-mend-again-revision
-	@$(STAGE) lra_eco flow/final.tcl $(COMMON) $(KIT) $(ECO_OUT)/lra_eco_mend_again.odb -- \
-		env FINAL_FROM=eco/lra_eco_mend_again FINAL_TO=eco/lra_eco $(OPENROAD) flow/final.tcl
+# Close the ECO on its extracted wires in five rounds. Rounds 1 and 3 repair slew and capacitance, size up the
+# drivers of nets that stay over the limit or buffer them, and repair setup by sizing; rounds 2, 4 and 5 route
+# again the nets of the router check's markers. Each round routes its nets around the held wires. The route of
+# every signal net after the ECO's repair lengthened nets that the repair had left under the limit (462 slew
+# pins at ss in the mend run) and one path to a clock gate's enable (-0.017 ns). The repairs keep out of the
+# congested region east of the middle macro row: a trial that changed 21 cells there left 161 of its 296
+# markers in it after two rounds, and one that only sized 7 cells there where they fitted left 57 of 112.
+ECO_CLOSE_ENV := FLOW_SDC=$(ECO_MEND_SDC) MEND_ELECTRICAL=1 MEND_WIRE_SLEW=1 MEND_SETUP=1 MEND_KEEP="2250 950 2800 1300"
+$(eval $(call mend_stages,flow-eco-close1-revision,flow-eco-mend-again-revision,lra_eco_close1,eco/lra_eco_mend_again,eco/lra_eco_close1,\
+	$(ECO_MEND_SDC),$(ECO_CLOSE_ENV)))
+$(eval $(call mend_stages,flow-eco-close2-revision,flow-eco-close1-revision,lra_eco_close2,eco/lra_eco_close1,eco/lra_eco_close2,\
+	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
+$(eval $(call mend_stages,flow-eco-close3-revision,flow-eco-close2-revision,lra_eco_close3,eco/lra_eco_close2,eco/lra_eco_close3,\
+	$(ECO_MEND_SDC),$(ECO_CLOSE_ENV)))
+$(eval $(call mend_stages,flow-eco-close4-revision,flow-eco-close3-revision,lra_eco_close4,eco/lra_eco_close3,eco/lra_eco_close4,\
+	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
+$(eval $(call mend_stages,flow-eco-close5-revision,flow-eco-close4-revision,lra_eco_close5,eco/lra_eco_close4,eco/lra_eco_close5,\
+	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
+
+flow-eco-revision: flow-eco-close5-revision
+	@$(STAGE) lra_eco flow/final.tcl $(COMMON) $(KIT) $(ECO_OUT)/lra_eco_close5.odb -- \
+		env FINAL_FROM=eco/lra_eco_close5 FINAL_TO=eco/lra_eco $(OPENROAD) flow/final.tcl
 
 flow-eco-gds: flow-eco-revision
 	@$(STAGE) lra_eco_gds flow/gds.py $(LAYOUT_TECH) $(FLOW_OUT)/eco/lra_eco.def $(CELL_GDS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) -- \

@@ -19,6 +19,17 @@ set stage_db $::env(MEND_FROM)
 source $::env(FLOW_DIR)/clocked.tcl
 set tag [file tail $::env(MEND_TO)]
 
+# The worst slew on a net's pins at any corner
+proc net_slew {net} {
+    set worst 0
+    foreach pin [get_pins -of_objects $net] {
+        foreach slew [list [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]] {
+            if {$slew > $worst} { set worst $slew }
+        }
+    }
+    return $worst
+}
+
 # List the router's markers on the routed wires. Markers on li1 lie inside cells, which the route does not
 # draw. Nets with a non-default rule (the clock trunk) keep their wires: the check holds them to the rule's
 # wider spacing, which no other net breaks.
@@ -64,6 +75,33 @@ set clock_nets [hold_clock_nets]
 set before [net_pins]
 set masters [cell_masters]
 
+# MEND_KEEP ("x0 y0 x1 y1" in um) keeps every cell whose centre lies in that box, and every net with a pin on
+# such a cell, out of this stage's repairs, for a region where a route around held wires does not converge.
+set kept_cells {}
+set kept_nets {}
+if {[info exists ::env(MEND_KEEP)] && [string trim $::env(MEND_KEEP)] ne ""} {
+    lassign $::env(MEND_KEEP) keep_x0 keep_y0 keep_x1 keep_y1
+    if {$keep_y1 eq "" || $keep_x0 >= $keep_x1 || $keep_y0 >= $keep_y1} {
+        error "mend: MEND_KEEP '$::env(MEND_KEEP)' is not a box x0 y0 x1 y1"
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        if {$x < $keep_x0 || $x > $keep_x1 || $y < $keep_y0 || $y > $keep_y1 || [$inst isDoNotTouch]} continue
+        $inst setDoNotTouch 1
+        lappend kept_cells $inst
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} continue
+            $net setDoNotTouch 1
+            lappend kept_nets $net
+        }
+    }
+    puts "mend: [llength $kept_cells] cells and [llength $kept_nets] nets in $::env(MEND_KEEP) kept out of the repairs"
+}
+
 # MEND_ELECTRICAL=0 leaves slew and capacitance to the stage before, for a route whose changes would fall in
 # the congested region east of the middle macro row, where a route around held wires does not converge.
 set electrical [expr {[info exists ::env(MEND_ELECTRICAL)] ? $::env(MEND_ELECTRICAL) : 1}]
@@ -72,6 +110,7 @@ if {$electrical} {
     # route's own. The nets that the repair creates have none (EST-0027): repair them by the placement
     # estimate, then read the extracted parasitics again.
     set mend_margin 5
+    set dbu [$block getDbUnitsPerMicron]
     repair_design -slew_margin $mend_margin -cap_margin $mend_margin
     estimate_parasitics -placement
     repair_design -slew_margin $mend_margin -cap_margin $mend_margin
@@ -79,10 +118,117 @@ if {$electrical} {
         read_spef -corner $corner $out/$::env(MEND_RC)_$corner.spef
     }
 
+    # Size up the driver of each net still over its slew limit on the extracted wires. repair_design buffers
+    # a net by its own Steiner estimate of the wire, which reads a detoured route shorter than it is, and
+    # leaves such nets as they are (on the mend run's lra_eco, 110 pins on 19 nets). Each driver takes the
+    # master of its function that gives the net its lowest slew, clock buffers becoming buffers. A register,
+    # whose master stays, or a driver that no master brings under the limit gets a buffer for its far loads.
+    # Cells and nets held dont_touch (clock nets, the kept region) stay as they are. MEND_WIRE_SLEW=1 turns
+    # this on.
+    set wire_slew [expr {[info exists ::env(MEND_WIRE_SLEW)] ? $::env(MEND_WIRE_SLEW) : 0}]
+    if {$wire_slew} {
+        set sized 0
+        set driven 0
+        set slew_report $out/reports/$tag.wire_slew.rpt
+        report_check_types -max_slew -violators > $slew_report
+        set handle [open $slew_report]
+        set lines [split [read $handle] "\n"]
+        close $handle
+        set drivers [dict create]
+        foreach line $lines {
+            if {![regexp {^(\S+)\s+([-0-9.]+)\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name limit]} continue
+            set net [get_nets -of_objects [get_pins $name]]
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $driver] != 1} continue
+            set target [expr {$limit * (1 - $mend_margin / 100.0)}]
+            set cell [get_cells -of_objects $driver]
+            set name [get_full_name $cell]
+            if {![dict exists $drivers $name] || [dict get $drivers $name] > $target} {
+                dict set drivers $name $target
+            }
+        }
+        foreach name [dict keys $drivers] {
+            set target [dict get $drivers $name]
+            set cell [get_cells $name]
+            set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            set db_cell [sta::sta_to_db_inst $cell]
+            set db_net [sta::sta_to_db_net $net]
+            if {[$db_cell isDoNotTouch] || [$db_net isDoNotTouch]} continue
+            set master [get_property $cell ref_name]
+            set best $master
+            set best_slew [net_slew $net]
+            if {[regexp {^(.*__)([a-z0-9]+)_([0-9]+)$} $master -> prefix function drive]} {
+                # Clock buffers and inverters on a data net are sized as buffers and inverters; registers,
+                # latches and clock gates keep their masters
+                set function [string map {clkbuf buf clkinv inv} $function]
+                set frozen 0
+                foreach pattern $frozen_masters {
+                    if {[string match $pattern $prefix${function}_$drive]} { set frozen 1 }
+                }
+            } else {
+                set function ""
+                set frozen 1
+            }
+            if {!$frozen} {
+                set tried {}
+                foreach candidate [lsort -unique [lmap lib_cell [get_lib_cells -quiet */$prefix${function}_*] {get_name $lib_cell}]] {
+                    if {![regexp "^$prefix${function}_\\d+\$" $candidate]} continue
+                    replace_cell $cell $candidate
+                    lappend tried [list [net_slew $net] $candidate]
+                }
+                set lowest [lindex [lsort -real -index 0 $tried] 0]
+                if {$lowest ne "" && [lindex $lowest 0] < $best_slew} {
+                    lassign $lowest best_slew best
+                }
+                replace_cell $cell $best
+            }
+            if {$best ne $master} {
+                incr sized
+                puts [format "mend: %s sized from %s to %s, %.3f ns at worst" $name $master $best $best_slew]
+            }
+            if {$best_slew > $target} {
+                # The buffer takes the loads more than 50 um from the driver (all of them if none is). Behind a
+                # buffer, now at its strongest, it starts at their centre, so that the buffer drives the
+                # wire to them; behind another cell it starts beside that cell, which then drives the buffer
+                # alone.
+                set box [$db_cell getBBox]
+                set x0 [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                set y0 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+                set loads {}
+                set far {}
+                foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+                    set pin_box [[sta::sta_to_db_pin $pin] getBBox]
+                    set x [expr {[$pin_box xCenter] / double($dbu)}]
+                    set y [expr {[$pin_box yCenter] / double($dbu)}]
+                    lappend loads [list $pin $x $y]
+                    if {abs($x - $x0) + abs($y - $y0) > 50} { lappend far [list $pin $x $y] }
+                }
+                if {$far eq ""} { set far $loads }
+                set x_sum 0
+                set y_sum 0
+                foreach load $far {
+                    set x_sum [expr {$x_sum + [lindex $load 1]}]
+                    set y_sum [expr {$y_sum + [lindex $load 2]}]
+                }
+                if {$function eq "buf"} {
+                    set location [list [expr {$x_sum / [llength $far]}] [expr {$y_sum / [llength $far]}]]
+                } else {
+                    set location [list $x0 $y0]
+                }
+                set buffer ${tag}_buffer_$driven
+                insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [lmap load $far {lindex $load 0}] \
+                    -location $location -buffer_name $buffer -net_name ${buffer}_out
+                puts [format "mend: %s at %.3f ns drives %d of its %d loads through %s at %.1f %.1f" $name $best_slew \
+                    [llength $far] [llength $loads] $buffer {*}$location]
+                incr driven
+            }
+        }
+        puts "mend: $sized drivers sized, $driven buffered, on [dict size $drivers] nets still over their limit"
+    }
+
     # Buffer each SRAM input still over its limit beside the pin, since its driver's wire, not the driver,
     # sets its slew. The buffer starts at the pin and is legalised with the other changes.
     set buffered 0
-    set dbu [$block getDbUnitsPerMicron]
     set slew_report $out/reports/$tag.slew.rpt
     report_check_types -max_slew -violators > $slew_report
     set handle [open $slew_report]
@@ -109,9 +255,22 @@ if {$electrical} {
     puts "mend: slew and capacitance not repaired (MEND_ELECTRICAL=0)"
 }
 
+# MEND_SETUP=1 repairs setup on the extracted wires by sizing and pin swaps only, with a small margin, for a
+# path that the route lengthened after the repair before it. New nets stay with the electrical repair, whose
+# buffers are timed here without their wires (EST-0027), which the margin covers.
+set setup [expr {[info exists ::env(MEND_SETUP)] ? $::env(MEND_SETUP) : 0}]
+if {$setup} {
+    set mend_setup_margin 0.05
+    repair_timing -setup -setup_margin $mend_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+        -max_utilization $max_utilization
+    puts "mend: setup repaired by sizing with $mend_setup_margin ns of margin, worst slack [format %.3f [worst_slack -max]] ns"
+}
+
 place_changes $masters $tag
 set separated [fix_abutting $npc_pairs]
 release_clock_nets $clock_nets
+foreach inst $kept_cells { $inst setDoNotTouch 0 }
+release_clock_nets $kept_nets
 
 # Write the change: the nets whose pins changed, the marked nets and the nets over an antenna ratio
 set changed [drop_changed_wires $before $tag]
