@@ -191,9 +191,9 @@ $(eval $(call mend_stages,flow-eco-mend-revision,flow-eco-route-revision,lra_eco
 $(eval $(call mend_stages,flow-eco-mend-again-revision,flow-eco-mend-revision,lra_eco_mend_again,eco/lra_eco_mend,eco/lra_eco_mend_again,\
 	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
 
-# Close the ECO on its extracted wires in five rounds. Rounds 1 and 3 repair slew and capacitance, size up the
-# drivers of nets that stay over the limit or buffer them, and repair setup by sizing; rounds 2, 4 and 5 route
-# again the nets of the router check's markers. Each round routes its nets around the held wires. The route of
+# Closing rounds on the ECO's extracted wires, after its mend rounds. Rounds 1 and 3 repair slew and
+# capacitance, size up the drivers of nets that stay over the limit or buffer them, and repair setup by sizing;
+# rounds 2 and 4 to 8 route again the nets of the router check's markers. Each round routes its nets around the held wires. The route of
 # every signal net after the ECO's repair lengthened nets that the repair had left under the limit (462 slew
 # pins at ss in the mend run) and one path to a clock gate's enable (-0.017 ns). The repairs keep out of the
 # congested region east of the middle macro row: a trial that changed 21 cells there left 161 of its 296
@@ -210,9 +210,20 @@ $(eval $(call mend_stages,flow-eco-close4-revision,flow-eco-close3-revision,lra_
 $(eval $(call mend_stages,flow-eco-close5-revision,flow-eco-close4-revision,lra_eco_close5,eco/lra_eco_close4,eco/lra_eco_close5,\
 	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
 
-flow-eco-revision: flow-eco-close5-revision
-	@$(STAGE) lra_eco flow/final.tcl $(COMMON) $(KIT) $(ECO_OUT)/lra_eco_close5.odb -- \
-		env FINAL_FROM=eco/lra_eco_close5 FINAL_TO=eco/lra_eco $(OPENROAD) flow/final.tcl
+$(eval $(call mend_stages,flow-eco-close6-revision,flow-eco-close5-revision,lra_eco_close6,eco/lra_eco_close5,eco/lra_eco_close6,\
+	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
+$(eval $(call mend_stages,flow-eco-close7-revision,flow-eco-close6-revision,lra_eco_close7,eco/lra_eco_close6,eco/lra_eco_close7,\
+	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
+$(eval $(call mend_stages,flow-eco-close8-revision,flow-eco-close7-revision,lra_eco_close8,eco/lra_eco_close7,eco/lra_eco_close8,\
+	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
+
+# Fill the production revision's route. ECO_FINAL_FROM names the round whose database it takes: mend_again
+# by default, since the closing rounds still left 25 or more markers of the router check after round 8
+# (record "Closing the production revision on its extracted wires"); close1 to close8 take their rounds.
+ECO_FINAL_FROM ?= mend_again
+flow-eco-revision: flow-eco-$(subst _,-,$(ECO_FINAL_FROM))-revision
+	@$(STAGE) lra_eco flow/final.tcl $(COMMON) $(KIT) $(ECO_OUT)/lra_eco_$(ECO_FINAL_FROM).odb -- \
+		env FINAL_FROM=eco/lra_eco_$(ECO_FINAL_FROM) FINAL_TO=eco/lra_eco $(OPENROAD) flow/final.tcl
 
 flow-eco-gds: flow-eco-revision
 	@$(STAGE) lra_eco_gds flow/gds.py $(LAYOUT_TECH) $(FLOW_OUT)/eco/lra_eco.def $(CELL_GDS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) -- \
