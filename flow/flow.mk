@@ -193,7 +193,7 @@ $(eval $(call mend_stages,flow-eco-mend-again-revision,flow-eco-mend-revision,lr
 
 # Closing rounds on the ECO's extracted wires, after its mend rounds. Rounds 1 and 3 repair slew and
 # capacitance, size up the drivers of nets that stay over the limit or buffer them, and repair setup by sizing;
-# rounds 2 and 4 to 8 route again the nets of the router check's markers. Each round routes its nets around the held wires. The route of
+# rounds 2 and 4 to 10 route again the nets of the router check's markers. Each round routes its nets around the held wires. The route of
 # every signal net after the ECO's repair lengthened nets that the repair had left under the limit (462 slew
 # pins at ss in the mend run) and one path to a clock gate's enable (-0.017 ns). The repairs keep out of the
 # congested region east of the middle macro row: a trial that changed 21 cells there left 161 of its 296
@@ -216,10 +216,15 @@ $(eval $(call mend_stages,flow-eco-close7-revision,flow-eco-close6-revision,lra_
 	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
 $(eval $(call mend_stages,flow-eco-close8-revision,flow-eco-close7-revision,lra_eco_close8,eco/lra_eco_close7,eco/lra_eco_close8,\
 	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
+$(eval $(call mend_stages,flow-eco-close9-revision,flow-eco-close8-revision,lra_eco_close9,eco/lra_eco_close8,eco/lra_eco_close9,\
+	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
+$(eval $(call mend_stages,flow-eco-close10-revision,flow-eco-close9-revision,lra_eco_close10,eco/lra_eco_close9,eco/lra_eco_close10,\
+	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
 
 # Fill the production revision's route. ECO_FINAL_FROM names the round whose database it takes: mend_again
-# by default, since the closing rounds still left 25 or more markers of the router check after round 8
-# (record "Closing the production revision on its extracted wires"); close1 to close8 take their rounds.
+# by default, since the closing rounds still left 16, 11 and 13 markers of the router check after rounds 8 to
+# 10, shorts among them (record "Closing the production revision on its extracted wires"); close1 to close10
+# take their rounds.
 ECO_FINAL_FROM ?= mend_again
 flow-eco-revision: flow-eco-$(subst _,-,$(ECO_FINAL_FROM))-revision
 	@$(STAGE) lra_eco flow/final.tcl $(COMMON) $(KIT) $(ECO_OUT)/lra_eco_$(ECO_FINAL_FROM).odb -- \
