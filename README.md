@@ -18,7 +18,12 @@ off**; its ECO, route, mend rounds, sign-off with `--record` and own checks ran 
 whose flow is that of this commit. The RTL is frozen at commit 1ccf84e. The block ships in two revisions
 from one routed database: `lra` at the base limits, and `lra_eco`, which a script (`eco/lra_eco.tcl`, with
 the mend stages after its route) makes from `lra`'s final database with 60 ps of hold uncertainty and a
-1.0 ns transition limit. Runs table in `runs/runs.rst`.
+1.0 ns transition limit. A later pass added closing rounds after the ECO's mend rounds (record "Closing the
+production revision on its extracted wires", commits 7ae024c to 90c86ce): they met the setup path and took
+the slew pins out everywhere but in the congested region east of the middle macro row, but their routes around
+the held wires still left 11 to 16 markers of the router check, shorts among them, after each of rounds 8 to
+10, so the flow keeps the mend run's `lra_eco` (`ECO_FINAL_FROM=mend_again`, whose stage is unchanged) and every `lra_eco` figure below is
+still the mend run's. Runs table in `runs/runs.rst`.
 
 The mend run's verdicts:
 
@@ -84,13 +89,20 @@ Open items:
   between signal nets and held clock wires beside cells that a repair changed. The mend stages clear them:
   they list the nets of every marker of the router's own check, clock nets among them, and route them again
   around the other nets' held wires; clock nets routed so keep their cells, places and sinks.
-- `lra_eco` transition: 915 pins over 1.0 ns in the resize run, on 120 nets, 110 of which the ECO did not
-  change: its route of every signal net lengthens them. A slew repair in the mend stage, after that route,
-  changed 89 cells in the congested region and its held route left 209 markers there (trial on the resize
-  run's ECO), so the ECO's repair keeps a 5% margin instead, which halved the count to 462 (worst 1.34 ns); a
-  10% margin changed 1,062 cells on the resize run's base, which with the route's diodes would pass the 3%
-  bound. A setup repair on the extracted wires after the route, which would reach the clock-gate path, is not
-  in the mend stage.
+- `lra_eco` transition and setup, attempts: (1) repair to the limit: 915 pins over 1.0 ns in the resize run,
+  on 120 nets, 110 of which the ECO did not change, since its route of every signal net lengthens them;
+  (2) a slew repair in the mend stage after that route: it changed 89 cells in the congested region and its
+  held route left 209 markers there (trial on the resize run's ECO); (3) the ECO's repair with a 5% margin:
+  462 pins (worst 1.34 ns), the mend run's figure; a 10% margin changed 1,062 cells on the resize run's base,
+  which with the route's diodes would pass the 3% bound; (4) closing rounds on the extracted wires with the
+  congested region kept out of the repairs: `repair_design` there leaves 110 pins on 19 nets, since it
+  buffers by its own Steiner estimate, which reads a detoured route short, so the rounds also size up those
+  nets' drivers or buffer them, and repair setup by sizing. They left 55 slew pins at ss by the flow's
+  count, 42 of them on 8 nets driven from inside the kept region, and setup at +0.096 ns by the flow on the
+  extraction of round 9, but 13 markers of the router check after 10 rounds, 5 of them shorts at the south
+  mouth of the channel between the second and third macros of the middle row, where their routes around the
+  held wires stood still from round 5 on; no sign-off of that result was completed. What limits it is the held route in the crowded parts of the die; the figures of the attempt's
+  sign-off are in the record "Closing the production revision on its extracted wires".
 - Lane 0's receiver input registers lie far from their ports on the west edge (1.4 and 1.8 mm for the two
   that were read), and the SRAM read registers 0.6 to 1.2 mm from the read pins, against the plan; both cost
   repair buffers, and the second about 14 mW on the read data.
@@ -110,7 +122,11 @@ Open items:
   again. `flow/resize.tcl` repeats the change count of `eco/lra_eco.tcl` and the clock-net hold of
   `flow/frozen.tcl`; `flow/resize.tcl` and `flow/reroute.tcl`, where a shared count would go, are inputs of
   stages that were not run again. `flow/reroute.tcl`'s marker-net reader splits a marker's sources as a Tcl
-  list, which drops the escapes of bracketed net names; `flow/mend.tcl` reads them as text.
+  list, which drops the escapes of bracketed net names; `flow/mend.tcl` reads them as text. `flow/mend.tcl`
+  reads the slew violators' report twice in the same lines (the driver sizing and the SRAM buffers), and
+  `flow/flow.mk` spells out each of the ten closing rounds; a loop over them in make changed the rounds'
+  stage commands (a blank before the file names), so it was not kept, and the script's two readers are
+  inputs of the mend stages, whose runs a change would repeat.
 
 ## Building and testing
 
@@ -133,7 +149,7 @@ detailed placement with the floorplan check and its self-test, and runs `signoff
 | `make model` | model-checks the slot-ownership protocol with rumur (outside CI, under 2 minutes) |
 | `make flow` | synthesis through detailed placement, with the layout picture |
 | `make flow-routed` | the flow on to scan chains, clock tree, global and detailed routing, extraction, post-route repair and its route, the resize of its weak repeaters, two mend rounds on the extracted route, fill and GDS (`FINAL_FROM=mend` leaves out the second mend round, `FINAL_FROM=resize` both, `FINAL_FROM=eco` the resize too) |
-| `make flow-eco-gds` | the production revision `lra_eco` from `lra`'s final database, with its two mend rounds, to GDS |
+| `make flow-eco-gds` | the production revision `lra_eco` from `lra`'s final database, with its two mend rounds, to GDS (`ECO_FINAL_FROM=close10` takes the ten closing rounds after them, which leave router markers) |
 | `make flow-handoff`, `make flow-handoff-eco` | each revision's hand-off views in `build/flow/lra/handoff/REVISION`, with the abstract check |
 | `make signoff` | rebuilds both revisions to GDS and their hand-off views, signs both off whole, and runs the project's own checks on both, side by side (`SIGNOFF_ARGS=--record` to record the run; logs in `build/signoff`) |
 | `make own-checks` | the project's own checks: four-state and scan shift simulations, clock insertion and slew, SRAM input slew, hold buffers, floorplan, each with its self-test |
