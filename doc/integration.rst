@@ -350,8 +350,8 @@ the block's user:
 - ``lra_eco`` misses transition (462 pins between 1.0 and 1.34 ns at ss) and setup at ss by 17 ps on one
   endpoint, the enable of the clock gate ``u_release.u_snapshot_gate``. Routing, DRC, LVS, antenna and hold
   pass. Its views are built but not signed off. Closing rounds on its extracted wires (run record "Closing the
-  production revision on its extracted wires") met the setup path and left 42 of their 55 slew pins inside the
-  congested region east of the middle macro row, but their routes left markers, so the handed-off
+  production revision on its extracted wires") met the setup path and left 55 slew pins, most of them driven from
+  inside the congested region east of the middle macro row, but their routes left 4 shorts, so the handed-off
   ``lra_eco`` is the mend run's.
 - ``lra``'s sign-off ran on a build that continued earlier runs' stages, not on one made from a clean checkout
   at one commit.

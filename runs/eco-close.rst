@@ -9,8 +9,8 @@ script changed, and wrote the same change files, so their routes stood). The ten
 at commits 7ae024c (rounds 1 to 5), 2e68d3f (6 to 8) and 90c86ce (9 and 10), whose earlier rounds have the same
 content, at 12 threads for routing and 8 for the other sessions. Trials ran in the same build folder at
 earlier forms of the stage. The rounds did not converge, so the flow keeps the mend run's ``lra_eco`` and the
-closing rounds stand as an attempt that ``ECO_FINAL_FROM=close10`` selects. Neither the fill, views and
-sign-off of their result nor the own checks on it were completed.
+closing rounds stand as an attempt that ``ECO_FINAL_FROM=close10`` selects; the sign-off of its result is
+given under "Outcome".
 
 Cause
 -----
@@ -123,25 +123,44 @@ repeaters of the ECO's repair, and one ``nand3_1``), and the worst is 1.22 ns at
 Outcome
 -------
 
-Against the mend run's ``lra_eco``, the closing rounds trade two parametric misses for routing faults:
+After the rounds, a sign-off of round 10's database ran (``make flow-handoff-eco
+ECO_FINAL_FROM=close10``, then ``signoff run signoff/lra_eco.toml -D flow=build/flow -j 10`` with its own
+``--out`` and without ``--record``, at commit 4583437, whose flow is that of 90c86ce). Its rows, from its log:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 262 s
+   OPEN  electrical   17 of 19 items passed, 292 s
+           fail slew/func/ss_100C_1v60: 55 pins over; worst _49104_/B2 1.224 ns (at most 1), place13381/A 1.224 ns (at most 1)
+   FAIL  slack        36 of 37 items passed, 298 s
+           fail pending/*: nothing fails under the pending row lra_eco:slack: remove the row
+   PASS  frozen       5 of 5 items passed, 337 s
+   PASS  ir           2 of 2 items passed, 506 s
+   FAIL  routing      4 of 8 items passed, 521 s
+           fail shorts: 4 shorts: net11885 to net19052 on met1 at 1629.550 956.930 um, net11891 to net14586 on met2 at 1602.870 950.810 um, clknet_2_3__leaf_clk_cluster_69_out to net12054 on met2 at 1628.630 949.620 um, net12054 to net18950 on met2 at 1629.090 949.620 um
+
+The slack row fails only because the pending row for the setup miss has nothing left under it: setup is met at
+every corner. The routing row also lists the met2 spacing marker between ``VPWR`` and ``_08986_``. LVS and
+DRC of that run are not given here: the landing did not wait for them. The own ECO checks on the same
+database: ``OWN_ECO_COUNT PASS: 1231 added, 0 removed, 453 resized, 1684 of 63451 base instances (2.65 %)``
+and ``OWN_ECO_FROZEN PASS: 0 changes among 11307 frozen instances``.
 
 =========================  =====================================  =====================================
-Class (``lra_eco``)        Mend run (sign-off)                    After closing round 10 (flow's figures)
+Class (``lra_eco``)        Mend run                               After closing round 10
 =========================  =====================================  =====================================
-Setup at ss                -0.017 ns on 1 endpoint                +0.096 ns (on round 9's extraction)
-Slew pins over 1.0 ns, ss  462 (worst 1.34 ns)                    55 (after round 3: 51, 42 of them
-                                                                  driven from the kept region; 1.22 ns)
-Router check markers       6 (none counted by sign-off)           13, 7 of them between two nets (5
-                                                                  shorts)
-Antenna nets               0                                      0
+Setup at ss / tt / ff      -0.017 / +2.601 / +3.584 ns            +0.096 / +2.584 / +3.579 ns
+Hold at ss / tt / ff       +0.156 / +0.043 / +0.032 ns            +0.167 / +0.049 / +0.035 ns
+Slew pins over 1.0 ns, ss  462 (worst 1.34 ns)                    55 (worst 1.224 ns); after round 3, 42
+                                                                  of 51 were driven from the kept region
+Routing                    passes                                 4 shorts and 1 spacing marker at the
+                                                                  channel mouth and beside a stripe
+Antennas                   0                                      0
+ECO changes (own count)    1,465 of 63,451 (2.31%)                1,684 of 63,451 (2.65%)
 =========================  =====================================  =====================================
 
 A short is a fault in the layout, the two misses are margins, so the flow keeps the mend run's ``lra_eco``
-(``ECO_FINAL_FROM=mend_again``) and its two rows in ``signoff/pending`` stand with the mend run's figures. No
-sign-off of a closing round's database was completed: one of round 8's was started and stopped to give its
-machine time to rounds 9 and 10. The closing rounds remain in the flow; ``make flow-eco-gds
-ECO_FINAL_FROM=close10`` builds their result. What limits this attempt is the route around held wires in
-crowded parts of the die: the region east of the middle macro row, kept out of the repairs here, and the
-mouths of the channels between the middle row's macros, where rerouted nets stood at the same places for
-several rounds.
-
+(``ECO_FINAL_FROM=mend_again``) and its two rows in ``signoff/pending`` stand with the mend run's figures. The
+closing rounds remain in the flow; ``make flow-eco-gds ECO_FINAL_FROM=close10`` builds their result. What limits
+this attempt is the route around held wires in crowded parts of the die: the region east of the middle macro
+row, kept out of the repairs here, and the mouths of the channels between the middle row's macros, where
+rerouted nets stood at the same places for several rounds.

@@ -31,7 +31,7 @@ resize              56df1de  GDS           +0.090              0          +0.042
 resize lra_eco      56df1de  ECO, GDS      +0.069              0          +0.039             0           22          635,951
 mend                29fc4f7  GDS           +0.090              0          +0.042             0           0           632,284
 mend lra_eco        2980331  ECO, GDS      -0.017              -0.017     +0.032             0           0           637,858
-close lra_eco       90c86ce  ECO rounds    +0.096              0          +0.003             0           13          not read
+close lra_eco       90c86ce  ECO rounds    +0.096              0          +0.035             0           7           not read
 ==================  =======  ============  ==================  =========  =================  ==========  ==========  ===============
 
 Placement timing uses ideal clocks, and placement is detailed placement. Overflow is the three-round
@@ -64,5 +64,6 @@ sign-off's figures of the mend run (record "Mending the routed database": the re
 resize stage, the two mend rounds and the rest of ``lra`` at 29fc4f7, ``lra_eco`` at 2980331); their DRC
 figure is the sign-off's routing check, and the lra_eco row's hold is at 60 ps of uncertainty. The close lra_eco row is the closing rounds' attempt
 (record "Closing the production revision on its extracted wires", on the mend run's build at 7ae024c to
-90c86ce): its setup and hold figures are the flow's own on the extraction of round 9, with the revision's
-flow SDC, and its DRC figure is OpenROAD's router check on round 10's database; it was not signed off, and the flow does not take it.
+90c86ce): its figures are those of a sign-off of round 10's database without ``--record``, the
+DRC figure that sign-off's routing check (4 shorts among 7 entries), and the lra_eco row's hold is at 60 ps of
+uncertainty; the flow does not take it.

@@ -101,7 +101,8 @@ Open items:
   count, 42 of them on 8 nets driven from inside the kept region, and setup at +0.096 ns by the flow on the
   extraction of round 9, but 13 markers of the router check after 10 rounds, 5 of them shorts at the south
   mouth of the channel between the second and third macros of the middle row, where their routes around the
-  held wires stood still from round 5 on; no sign-off of that result was completed. What limits it is the held route in the crowded parts of the die; the figures of the attempt's
+  held wires stood still from round 5 on. A sign-off of that result without `--record` gave setup +0.096 ns
+  at ss, 55 slew pins (worst 1.224 ns) and 4 shorts in its routing check. What limits it is the held route in the crowded parts of the die; the figures of the attempt's
   sign-off are in the record "Closing the production revision on its extracted wires".
 - Lane 0's receiver input registers lie far from their ports on the west edge (1.4 and 1.8 mm for the two
   that were read), and the SRAM read registers 0.6 to 1.2 mm from the read pins, against the plan; both cost
