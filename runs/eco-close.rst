@@ -140,8 +140,9 @@ ECO_FINAL_FROM=close10``, then ``signoff run signoff/lra_eco.toml -D flow=build/
            fail shorts: 4 shorts: net11885 to net19052 on met1 at 1629.550 956.930 um, net11891 to net14586 on met2 at 1602.870 950.810 um, clknet_2_3__leaf_clk_cluster_69_out to net12054 on met2 at 1628.630 949.620 um, net12054 to net18950 on met2 at 1629.090 949.620 um
 
 The slack row fails only because the pending row for the setup miss has nothing left under it: setup is met at
-every corner. The routing row also lists the met2 spacing marker between ``VPWR`` and ``_08986_``. LVS and
-DRC of that run are not given here: the landing did not wait for them. The own ECO checks on the same
+every corner. The routing row also lists the met2 spacing marker between ``VPWR`` and ``_08986_``. LVS failed
+(``FAIL  lvs  9 of 10 items passed, 1021 s``) with 3 shorts, the same nets as the routing row's. Its DRC had
+not ended when this record was written, so it and the verdict line are not given here. The own ECO checks on the same
 database: ``OWN_ECO_COUNT PASS: 1231 added, 0 removed, 453 resized, 1684 of 63451 base instances (2.65 %)``
 and ``OWN_ECO_FROZEN PASS: 0 changes among 11307 frozen instances``.
 
