@@ -127,7 +127,8 @@ flow-resize: flow-resize-repair
 # shows, buffer SRAM inputs over their limit, and route the changed nets with those of every marker of the
 # router's check (clock nets among them) and every antenna fault around the held wires, with up to three
 # antenna rounds. Arguments: target, the target before it, stage name, database and result under the output
-# folder, and extra inputs and settings of the repair.
+# folder, extra inputs and settings of the repair, and the route's passes (1 if empty; each later pass also
+# routes the held nets within 3 um of the last pass's markers).
 define mend_stages
 .PHONY: $(1)-extract $(1)-repair $(1)
 $(1)-extract: $(2)
@@ -220,6 +221,13 @@ $(eval $(call mend_stages,flow-eco-close9-revision,flow-eco-close8-revision,lra_
 	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
 $(eval $(call mend_stages,flow-eco-close10-revision,flow-eco-close9-revision,lra_eco_close10,eco/lra_eco_close9,eco/lra_eco_close10,\
 	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
+
+# Rounds 11 to 13 route the markers' nets in up to three passes, each later pass with the held nets near the
+# last pass's markers: after rounds 8 to 10, the markers that stayed lay at the south mouth of the channel
+# between the 2nd and 3rd middle-row macros and beside one power via stack, where the held neighbours leave the
+# marked nets no other way.
+$(eval $(call mend_stages,flow-eco-close11-revision,flow-eco-close10-revision,lra_eco_close11,eco/lra_eco_close10,eco/lra_eco_close11,\
+	$(ECO_MEND_SDC),$(ECO_MEND_ENV),3))
 
 # Fill the production revision's route. ECO_FINAL_FROM names the round whose database it takes: mend_again
 # by default, since the closing rounds still left 16, 11 and 13 markers of the router check after rounds 8 to

@@ -141,9 +141,20 @@ ECO_FINAL_FROM=close10``, then ``signoff run signoff/lra_eco.toml -D flow=build/
 
 The slack row fails only because the pending row for the setup miss has nothing left under it: setup is met at
 every corner. The routing row also lists the met2 spacing marker between ``VPWR`` and ``_08986_``. LVS failed
-(``FAIL  lvs  9 of 10 items passed, 1021 s``) with 3 shorts, the same nets as the routing row's. Its DRC had
-not ended when this record was written, so it and the verdict line are not given here. The own ECO checks on the same
-database: ``OWN_ECO_COUNT PASS: 1231 added, 0 removed, 453 resized, 1684 of 63451 base instances (2.65 %)``
+(``FAIL  lvs  9 of 10 items passed, 1021 s``) with 3 shorts, the same nets as the routing row's. Its DRC row
+and verdict line, read from the same log after it ended:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1762 s
+           fail rule/m2.2: 1 of 'm2.2 : min. m2 spacing : 0.14um' at (1636.01, 788.57) in lra
+   FAIL  record       16 of 17 items passed, 0 s
+           fail eco_changed_fraction: 0.011321, recorded as 0.0084522 (within 0.000169)
+   SIGNOFF FAIL lra_eco (not signed off): 24 passed; failed: routing, drc, lvs, slack, record; open: electrical; not applicable: lock, rebuilt, levels, faults
+
+The m2.2 marker is the router's met2 spacing marker between ``_08986_`` and the ``VPWR`` via stack. The record row
+fails because this run was compared with the recorded mend run, whose ECO changed fewer cells. The own ECO checks
+on the same database: ``OWN_ECO_COUNT PASS: 1231 added, 0 removed, 453 resized, 1684 of 63451 base instances (2.65 %)``
 and ``OWN_ECO_FROZEN PASS: 0 changes among 11307 frozen instances``.
 
 =========================  =====================================  =====================================
