@@ -140,7 +140,7 @@ $(1)-repair: $(1)-extract
 		env $(7) MEND_FROM=$(4) MEND_RC=$(5) MEND_TO=$(5)_placed $$(OPENROAD) flow/mend.tcl
 $(1): $(1)-repair
 	@$$(STAGE) $(3) $$(HELD) $$(addprefix $$(FLOW_OUT)/$(5)_placed.,def nets cells) -- \
-		$$(call held_route,$$(FLOW_OUT)/$(5)_placed,$$(FLOW_OUT)/$(5),$$(FLOW_OUT)/reports/$(3).drc.rpt,changed,1,3)
+		$$(call held_route,$$(FLOW_OUT)/$(5)_placed,$$(FLOW_OUT)/$(5),$$(FLOW_OUT)/reports/$(3).drc.rpt,changed,$(or $(8),1),3)
 endef
 
 # Mend the resized route twice: on the resize run the first round left 4 of 26 markers and no antenna fault,
@@ -222,18 +222,37 @@ $(eval $(call mend_stages,flow-eco-close9-revision,flow-eco-close8-revision,lra_
 $(eval $(call mend_stages,flow-eco-close10-revision,flow-eco-close9-revision,lra_eco_close10,eco/lra_eco_close9,eco/lra_eco_close10,\
 	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
 
-# Rounds 11 to 13 route the markers' nets in up to three passes, each later pass with the held nets near the
-# last pass's markers: after rounds 8 to 10, the markers that stayed lay at the south mouth of the channel
-# between the 2nd and 3rd middle-row macros and beside one power via stack, where the held neighbours leave the
-# marked nets no other way.
+# Round 11 routes the markers' nets in up to three passes, each later pass with the held nets near the last
+# pass's markers: after rounds 8 to 10, the markers that stayed lay at the south mouth of the channel between
+# the 2nd and 3rd middle-row macros and beside one power via stack. It did not converge there: 31 markers after
+# its first pass (10 nets), 34 after its second (153 nets, 133 of them freed near the markers), and the third
+# was stopped.
 $(eval $(call mend_stages,flow-eco-close11-revision,flow-eco-close10-revision,lra_eco_close11,eco/lra_eco_close10,eco/lra_eco_close11,\
 	$(ECO_MEND_SDC),$(ECO_MEND_ENV),3))
 
-# Fill the production revision's route. ECO_FINAL_FROM names the round whose database it takes: mend_again
-# by default, since the closing rounds still left 16, 11 and 13 markers of the router check after rounds 8 to
-# 10, shorts among them (record "Closing the production revision on its extracted wires"); close1 to close10
-# take their rounds.
-ECO_FINAL_FROM ?= mend_again
+# A setup round on the mend run's lra_eco: setup repaired by sizing alone, with slew and capacitance left as
+# they are and the kept region kept out, for the one path that the ECO's route left short, without the closing
+# rounds' long-net repairs, whose routes crowded the channel mouths.
+ECO_SETUP_ENV := FLOW_SDC=$(ECO_MEND_SDC) MEND_ELECTRICAL=0 MEND_SETUP_SIZE=1 MEND_KEEP="2250 950 2800 1300"
+$(eval $(call mend_stages,flow-eco-setup-revision,flow-eco-mend-again-revision,lra_eco_setup,eco/lra_eco_mend_again,eco/lra_eco_setup,\
+	$(ECO_MEND_SDC),$(ECO_SETUP_ENV)))
+
+# A sizing round after the setup round sizes each driver of a net over the slew limit in place, to the weakest
+# master of its function that brings the net under 0.95 ns, in the kept region too, and buffers nothing. It
+# sized 68 drivers; the route of their 155 nets and of 231 held nets beside them left 303 markers of the router
+# check, 120 of them in the kept region and 63 at the south mouths of the channels on either side of the
+# middle row's second macro, since a long net routed again takes the shortest way round the macros (record "Meeting the production revision's setup by
+# sizing"). No round follows it, and the flow does not take it.
+ECO_SIZE_ENV := FLOW_SDC=$(ECO_MEND_SDC) MEND_ELECTRICAL=1 MEND_SIZE_ONLY=1 MEND_WIRE_SLEW=1 MEND_KEEP="2250 950 2800 1300" \
+	MEND_KEEP_SIZE=1
+$(eval $(call mend_stages,flow-eco-size1-revision,flow-eco-setup-revision,lra_eco_size1,eco/lra_eco_setup,eco/lra_eco_size1,\
+	$(ECO_MEND_SDC),$(ECO_SIZE_ENV)))
+
+# Fill the production revision's route. ECO_FINAL_FROM names the round whose database it takes: the setup
+# round by default, whose route of 4 nets left no marker of the router check; mend_again leaves it out. The
+# closing rounds close1 to close11 leave markers (16, 11 and 13 after rounds 8 to 10, shorts among them; record
+# "Closing the production revision on its extracted wires").
+ECO_FINAL_FROM ?= setup
 flow-eco-revision: flow-eco-$(subst _,-,$(ECO_FINAL_FROM))-revision
 	@$(STAGE) lra_eco flow/final.tcl $(COMMON) $(KIT) $(ECO_OUT)/lra_eco_$(ECO_FINAL_FROM).odb -- \
 		env FINAL_FROM=eco/lra_eco_$(ECO_FINAL_FROM) FINAL_TO=eco/lra_eco $(OPENROAD) flow/final.tcl

@@ -30,6 +30,40 @@ proc net_slew {net} {
     return $worst
 }
 
+# The masters that a driver may take, with its function: those of its function, clock buffers and inverters
+# on a data net counting as buffers and inverters; none for registers, latches, clock gates and cells whose
+# names have no drive strength
+proc size_candidates {master} {
+    global frozen_masters
+    if {![regexp {^(.*__)([a-z0-9]+)_([0-9]+)$} $master -> prefix function drive]} {
+        return [list "" {}]
+    }
+    set function [string map {clkbuf buf clkinv inv} $function]
+    foreach pattern $frozen_masters {
+        if {[string match $pattern $prefix${function}_$drive]} { return [list $function {}] }
+    }
+    set candidates {}
+    foreach candidate [lsort -unique [lmap lib_cell [get_lib_cells -quiet */$prefix${function}_*] {get_name $lib_cell}]] {
+        if {[regexp "^$prefix${function}_\\d+\$" $candidate]} { lappend candidates $candidate }
+    }
+    return [list $function $candidates]
+}
+
+# Write the slew violators' report to a file and list each violating pin with its limit and slew
+proc slew_violators {path} {
+    report_check_types -max_slew -violators > $path
+    set handle [open $path]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set violators {}
+    foreach line $lines {
+        if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> name limit slew]} {
+            lappend violators [list $name $limit $slew]
+        }
+    }
+    return $violators
+}
+
 # List the router's markers on the routed wires. Markers on li1 lie inside cells, which the route does not
 # draw. Nets with a non-default rule (the clock trunk) keep their wires: the check holds them to the rule's
 # wider spacing, which no other net breaks.
@@ -109,13 +143,21 @@ if {$electrical} {
     # Repair slew and capacitance on the extracted wires with a small margin, since these figures are the
     # route's own. The nets that the repair creates have none (EST-0027): repair them by the placement
     # estimate, then read the extracted parasitics again.
+    #
+    # MEND_SIZE_ONLY=1 leaves repair_design out and sizes every driver over the limit in place, as
+    # MEND_KEEP_SIZE below does in the kept region: a repair that buffers changes a net's pins, and the route
+    # of a changed long net around the held wires takes the shortest way, which crowded the mouths of the
+    # channels between the middle row's macros in the closing rounds.
     set mend_margin 5
     set dbu [$block getDbUnitsPerMicron]
-    repair_design -slew_margin $mend_margin -cap_margin $mend_margin
-    estimate_parasitics -placement
-    repair_design -slew_margin $mend_margin -cap_margin $mend_margin
-    foreach corner {slow fast} {
-        read_spef -corner $corner $out/$::env(MEND_RC)_$corner.spef
+    set size_only [expr {[info exists ::env(MEND_SIZE_ONLY)] ? $::env(MEND_SIZE_ONLY) : 0}]
+    if {!$size_only} {
+        repair_design -slew_margin $mend_margin -cap_margin $mend_margin
+        estimate_parasitics -placement
+        repair_design -slew_margin $mend_margin -cap_margin $mend_margin
+        foreach corner {slow fast} {
+            read_spef -corner $corner $out/$::env(MEND_RC)_$corner.spef
+        }
     }
 
     # Size up the driver of each net still over its slew limit on the extracted wires. repair_design buffers
@@ -125,18 +167,20 @@ if {$electrical} {
     # whose master stays, or a driver that no master brings under the limit gets a buffer for its far loads.
     # Cells and nets held dont_touch (clock nets, the kept region) stay as they are. MEND_WIRE_SLEW=1 turns
     # this on.
+    #
+    # MEND_KEEP_SIZE=1 sizes the drivers inside the kept region too, but in place and sparingly: each takes
+    # the weakest master of its function that brings its net under the target (the strongest if none does),
+    # and none gets a buffer, so that only the nets on its own pins are routed again there.
     set wire_slew [expr {[info exists ::env(MEND_WIRE_SLEW)] ? $::env(MEND_WIRE_SLEW) : 0}]
+    set keep_size [expr {[info exists ::env(MEND_KEEP_SIZE)] ? $::env(MEND_KEEP_SIZE) : 0}]
+    set kept_names [dict create]
+    foreach inst $kept_cells { dict set kept_names [$inst getName] $inst }
     if {$wire_slew} {
         set sized 0
         set driven 0
-        set slew_report $out/reports/$tag.wire_slew.rpt
-        report_check_types -max_slew -violators > $slew_report
-        set handle [open $slew_report]
-        set lines [split [read $handle] "\n"]
-        close $handle
         set drivers [dict create]
-        foreach line $lines {
-            if {![regexp {^(\S+)\s+([-0-9.]+)\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name limit]} continue
+        foreach violator [slew_violators $out/reports/$tag.wire_slew.rpt] {
+            lassign $violator name limit
             set net [get_nets -of_objects [get_pins $name]]
             set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
             if {[llength $driver] != 1} continue
@@ -153,38 +197,50 @@ if {$electrical} {
             set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
             set db_cell [sta::sta_to_db_inst $cell]
             set db_net [sta::sta_to_db_net $net]
-            if {[$db_cell isDoNotTouch] || [$db_net isDoNotTouch]} continue
+            set kept_driver [expr {$keep_size && [dict exists $kept_names $name]}]
+            set in_place [expr {$size_only || $kept_driver}]
+            if {$kept_driver} {
+                $db_cell setDoNotTouch 0
+            } elseif {[$db_cell isDoNotTouch] || [$db_net isDoNotTouch]} {
+                continue
+            }
             set master [get_property $cell ref_name]
             set best $master
             set best_slew [net_slew $net]
-            if {[regexp {^(.*__)([a-z0-9]+)_([0-9]+)$} $master -> prefix function drive]} {
-                # Clock buffers and inverters on a data net are sized as buffers and inverters; registers,
-                # latches and clock gates keep their masters
-                set function [string map {clkbuf buf clkinv inv} $function]
-                set frozen 0
-                foreach pattern $frozen_masters {
-                    if {[string match $pattern $prefix${function}_$drive]} { set frozen 1 }
-                }
-            } else {
-                set function ""
-                set frozen 1
-            }
-            if {!$frozen} {
+            lassign [size_candidates $master] function candidates
+            if {$candidates ne ""} {
                 set tried {}
-                foreach candidate [lsort -unique [lmap lib_cell [get_lib_cells -quiet */$prefix${function}_*] {get_name $lib_cell}]] {
-                    if {![regexp "^$prefix${function}_\\d+\$" $candidate]} continue
+                foreach candidate $candidates {
                     replace_cell $cell $candidate
                     lappend tried [list [net_slew $net] $candidate]
                 }
                 set lowest [lindex [lsort -real -index 0 $tried] 0]
-                if {$lowest ne "" && [lindex $lowest 0] < $best_slew} {
+                if {$in_place} {
+                    # The weakest master under the target, by drive strength
+                    foreach candidate [lsort -integer -index 2 [lmap entry $tried {
+                        regexp {_([0-9]+)$} [lindex $entry 1] -> strength
+                        list {*}$entry $strength}]] {
+                        if {[lindex $candidate 0] <= $target} {
+                            set lowest [lrange $candidate 0 1]
+                            break
+                        }
+                    }
+                    if {$lowest ne "" && [lindex $lowest 0] < $best_slew} {
+                        lassign $lowest best_slew best
+                    }
+                } elseif {$lowest ne "" && [lindex $lowest 0] < $best_slew} {
                     lassign $lowest best_slew best
                 }
                 replace_cell $cell $best
             }
             if {$best ne $master} {
                 incr sized
-                puts [format "mend: %s sized from %s to %s, %.3f ns at worst" $name $master $best $best_slew]
+                puts [format "mend: %s sized from %s to %s, %.3f ns at worst%s" $name $master $best $best_slew \
+                    [expr {$kept_driver ? " (in the kept region)" : ""}]]
+            }
+            if {$in_place} {
+                if {$kept_driver} { $db_cell setDoNotTouch 1 }
+                continue
             }
             if {$best_slew > $target} {
                 # The buffer takes the loads more than 50 um from the driver (all of them if none is). Behind a
@@ -229,17 +285,13 @@ if {$electrical} {
     # Buffer each SRAM input still over its limit beside the pin, since its driver's wire, not the driver,
     # sets its slew. The buffer starts at the pin and is legalised with the other changes.
     set buffered 0
-    set slew_report $out/reports/$tag.slew.rpt
-    report_check_types -max_slew -violators > $slew_report
-    set handle [open $slew_report]
-    set lines [split [read $handle] "\n"]
-    close $handle
+    set violators [slew_violators $out/reports/$tag.slew.rpt]
     set sram_inputs [dict create]
     foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] -filter "direction == input"] {
         dict set sram_inputs [get_full_name $pin] $pin
     }
-    foreach line $lines {
-        if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> name slew]} continue
+    foreach violator $violators {
+        lassign $violator name limit slew
         if {![dict exists $sram_inputs $name]} continue
         set pin [dict get $sram_inputs $name]
         set box [[sta::sta_to_db_pin $pin] getBBox]
@@ -264,6 +316,49 @@ if {$setup} {
     repair_timing -setup -setup_margin $mend_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
         -max_utilization $max_utilization
     puts "mend: setup repaired by sizing with $mend_setup_margin ns of margin, worst slack [format %.3f [worst_slack -max]] ns"
+}
+
+# MEND_SETUP_SIZE=1 repairs setup by sizing without repair_timing, whose sizing stops with signal 11 in the
+# global router's callback (GlobalRouter::addDirtyNet from dbInst::swapMaster) in a session where
+# repair_design changed nothing before it. While the worst slack lies under the margin, each driver on the
+# worst path, clock nets and the kept region aside, tries the other masters of its function (clock buffers on
+# data nets as buffers), and the one change that raises the worst setup slack most, without taking the worst
+# hold slack under zero or under its figure before, stays.
+set setup_size [expr {[info exists ::env(MEND_SETUP_SIZE)] ? $::env(MEND_SETUP_SIZE) : 0}]
+if {$setup_size} {
+    set mend_setup_margin 0.05
+    set hold_floor [expr {min(0.0, [worst_slack -min])}]
+    for {set move 0} {$move < 20} {incr move} {
+        set worst [worst_slack -max]
+        if {$worst >= $mend_setup_margin} break
+        set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+        set best ""
+        set best_worst $worst
+        foreach pin [[$path path] pins] {
+            if {[get_property $pin direction] ne "output"} continue
+            set cell [get_cells -of_objects $pin]
+            set net [get_nets -of_objects $pin]
+            if {[[sta::sta_to_db_inst $cell] isDoNotTouch] || [[sta::sta_to_db_net $net] isDoNotTouch]} continue
+            set master [get_property $cell ref_name]
+            foreach candidate [lindex [size_candidates $master] 1] {
+                if {$candidate eq $master} continue
+                replace_cell $cell $candidate
+                set slack [worst_slack -max]
+                if {$slack > $best_worst && [worst_slack -min] >= $hold_floor} {
+                    set best_worst $slack
+                    set best [list $cell $candidate $master]
+                }
+            }
+            replace_cell $cell $master
+        }
+        if {$best eq ""} break
+        lassign $best cell candidate master
+        replace_cell $cell $candidate
+        puts [format "mend: %s sized from %s to %s for setup, worst slack %.3f ns" [get_full_name $cell] $master \
+            $candidate $best_worst]
+    }
+    puts "mend: setup repaired by sizing along the worst path, worst slack [format %.3f [worst_slack -max]] ns,\
+        worst hold slack [format %.3f [worst_slack -min]] ns"
 }
 
 place_changes $masters $tag
