@@ -14,8 +14,10 @@ script that repairs hold with 60 ps of uncertainty and transition to 1.0 ns. Bot
 ``lra``, so you read the views of one revision at a time.
 
 The engineering revision ``lra`` is signed off: SIGNOFF PASS in the mend run, recorded in run record "Mending
-the routed database". The production revision ``lra_eco`` is not. The measured figures come from the mend run
-unless their row names another, and they stand once, in the table of section Measured figures.
+the routed database". The production revision ``lra_eco`` is not: in the setup run (run record "Meeting the
+production revision's setup by sizing") it misses only the 1.0 ns transition limit. The measured figures of
+``lra`` come from the mend run and those of ``lra_eco`` from the setup run unless their row names another, and
+they stand once, in the table of section Measured figures.
 
 Outline and pins
 ----------------
@@ -272,7 +274,7 @@ Measured figures
 ----------------
 
 Runs are named as in the run table. The mend run is recorded in run record "Mending the routed database", the
-resize run in "Repeaters sized without wires", the release run in "Release run", the closing run in "Closing flow". Figures marked as estimates rest on the typical-only SRAM view or on the 8 mW macro power.
+setup run (``lra_eco`` only) in "Meeting the production revision's setup by sizing", the resize run in "Repeaters sized without wires", the release run in "Release run", the closing run in "Closing flow". Figures marked as estimates rest on the typical-only SRAM view or on the 8 mW macro power.
 
 .. list-table::
    :header-rows: 1
@@ -292,34 +294,35 @@ resize run in "Repeaters sized without wires", the release run in "Release run",
      - release
    * - standard-cell area without taps and fill
      -
-     - 632,284 um2 (``lra``), 637,858 um2 (``lra_eco``)
-     - mend
+     - 632,284 um2 (``lra``), 637,873 um2 (``lra_eco``)
+     - mend; setup
    * - clock insertion delay at ss, extracted wires, earliest to latest register
      - 3.5 ns
      - 2.01 to 3.24 ns (latest ``g_link[8].u_rx.u_buffer.words[245]_reg``) on ``lra``; the same tree, up to
-       3.24 ns on ``lra`` and 3.32 ns on ``lra_eco`` in the mend run
-     - release; mend
+       3.24 ns on ``lra`` in the mend run and 3.32 ns on ``lra_eco`` in the setup run
+     - release; mend; setup
    * - clock insertion delay at ff, extracted wires, earliest to latest register
      -
-     - 0.75 to 1.16 ns (release); up to 1.17 ns on ``lra`` and 1.19 ns on ``lra_eco`` in the mend run
-     - release, mend
+     - 0.75 to 1.16 ns (release); up to 1.17 ns on ``lra`` in the mend run and 1.19 ns on ``lra_eco`` in the
+       setup run
+     - release, mend, setup
    * - port registers from the mean arrival
      - 300 ps, 500 ps with a macro on the path
      - within the limits (sign-off ``clocks`` passed on both revisions), 348 ps at most on ``lra``, 361 ps
-       on ``lra_eco``
+       on ``lra_eco`` (mend run; its tree and registers are unchanged in the setup run)
      - mend
    * - setup slack at ss, estimate
      - 0 ns or more
-     - +0.090 ns (``lra``), -0.017 ns on one endpoint (``lra_eco``, open)
-     - mend
+     - +0.090 ns (``lra``), +0.130 ns (``lra_eco``)
+     - mend; setup
    * - hold slack at ff, estimate
      - 0 ns or more
      - +0.042 ns (``lra``), +0.032 ns at 60 ps of uncertainty (``lra_eco``)
-     - mend
+     - mend; setup
    * - pins over the transition and capacitance limits at ss
      - none
      - none at 1.5 ns (``lra``), 462 and none at 1.0 ns (``lra_eco``)
-     - mend
+     - mend; setup
    * - scan flops and chain lengths
      - ten chains within one flop
      - 9,625 flops, 963 in chains 0 to 4 and 962 in chains 5 to 9, every chain shifted in simulation
@@ -331,7 +334,7 @@ resize run in "Repeaters sized without wires", the release run in "Release run",
    * - power on the sustained workload, estimate
      -
      - 239.9 mW (``lra``), 240.3 mW (``lra_eco``), 124.8 mW of it in the macros
-     - mend
+     - mend; setup
    * - static drop on each rail, estimate
      - 3% (54 mV)
      - 0.64% (11.5 mV) on both revisions
@@ -347,12 +350,13 @@ Open items
 ``lra`` is signed off; ``lra_eco`` is not. These items stand between ``lra_eco`` and sign-off, or affect you as
 the block's user:
 
-- ``lra_eco`` misses transition (462 pins between 1.0 and 1.34 ns at ss) and setup at ss by 17 ps on one
-  endpoint, the enable of the clock gate ``u_release.u_snapshot_gate``. Routing, DRC, LVS, antenna and hold
-  pass. Its views are built but not signed off. Closing rounds on its extracted wires (run record "Closing the
-  production revision on its extracted wires") met the setup path and left 55 slew pins, most of them driven from
-  inside the congested region east of the middle macro row, but their routes left 4 shorts, so the handed-off
-  ``lra_eco`` is the mend run's.
+- ``lra_eco`` misses transition: 462 pins between 1.0 and 1.34 ns at ss (setup run). Setup, hold, routing,
+  DRC, LVS and antenna pass. Its views are built but not signed off. Closing rounds on its extracted wires (run
+  record "Closing the production revision on its extracted wires") left 55 slew pins, most of them driven from
+  inside the congested region east of the middle macro row, but their routes left 4 shorts, and a round that
+  sized the drivers in place left 303 router markers (run record "Meeting the production revision's setup by
+  sizing"), so the handed-off ``lra_eco`` is the setup run's, the mend run's with one repeater sized for
+  setup.
 - ``lra``'s sign-off ran on a build that continued earlier runs' stages, not on one made from a clean checkout
   at one commit.
 - The static drop share between the parent and the block has not been agreed.

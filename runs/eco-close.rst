@@ -176,3 +176,7 @@ closing rounds remain in the flow; ``make flow-eco-gds ECO_FINAL_FROM=close10`` 
 this attempt is the route around held wires in crowded parts of the die: the region east of the middle macro
 row, kept out of the repairs here, and the mouths of the channels between the middle row's macros, where
 rerouted nets stood at the same places for several rounds.
+
+A later pass added an 11th round with the held nets near the markers freed, which did not converge at the
+mouth, and a setup round on the mend run's ``lra_eco``, which the flow now takes (record "Meeting the production
+revision's setup by sizing").

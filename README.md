@@ -14,28 +14,31 @@ same content at every later commit and were not run again (started empty at comm
 detailed route and its extraction, the repair and its route at 765e792, the stage `resize` at 56df1de). The
 two new mend stages, the fill, the views, the sign-off with `--record` and the project's own checks ran at
 29fc4f7 (record "Mending the routed database" in `runs/`). The production revision `lra_eco` is **not signed
-off**; its ECO, route, mend rounds, sign-off with `--record` and own checks ran on that base at commit 2980331,
-whose flow is that of this commit. The RTL is frozen at commit 1ccf84e. The block ships in two revisions
-from one routed database: `lra` at the base limits, and `lra_eco`, which a script (`eco/lra_eco.tcl`, with
-the mend stages after its route) makes from `lra`'s final database with 60 ps of hold uncertainty and a
-1.0 ns transition limit. A later pass added closing rounds after the ECO's mend rounds (record "Closing the
-production revision on its extracted wires", commits 7ae024c to 90c86ce): they met the setup path and took
-the slew pins out everywhere but in the congested region east of the middle macro row, but their routes around
-the held wires still left 11 to 16 markers of the router check, shorts among them, after each of rounds 8 to
-10, so the flow keeps the mend run's `lra_eco` (`ECO_FINAL_FROM=mend_again`, whose stage is unchanged) and every `lra_eco` figure below is
-still the mend run's. Runs table in `runs/runs.rst`.
+off**: it misses only its 1.0 ns transition limit. Its ECO, route and mend rounds ran on that base at commit
+2980331, and its setup round, fill, views, sign-off with `--record` and own checks at commit 6f0bef0 (the setup
+run, record "Meeting the production revision's setup by sizing"), whose flow is that of this commit. The RTL
+is frozen at commit 1ccf84e. The block ships in two revisions from one routed database: `lra` at the base
+limits, and `lra_eco`, which a script (`eco/lra_eco.tcl`, with the mend stages after its route) makes from
+`lra`'s final database with 60 ps of hold uncertainty and a 1.0 ns transition limit. Closing rounds after the ECO's mend rounds (record "Closing the production revision
+on its extracted wires", commits 7ae024c to 90c86ce) took the slew pins out everywhere but in the congested
+region east of the middle macro row, but their routes around the held wires left 10 to 34 markers of the router
+check, shorts among them, after each of rounds 8 to 11, and a round that sized the slew pins' drivers in place
+left 303. The flow builds `lra_eco` from the setup round (`ECO_FINAL_FROM=setup`, the default), which sized one
+repeater on the one setup path that the mend run missed and routed 4 nets again; every `lra_eco` figure below
+is the setup run's. Runs table in `runs/runs.rst`.
 
-The mend run's verdicts:
+The verdicts, `lra` from the mend run and `lra_eco` from the setup run:
 
     SIGNOFF PASS lra: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
-    SIGNOFF OPEN lra_eco (not signed off): 27 passed; open: slack, electrical; not applicable: lock, rebuilt, levels, faults, record
+    SIGNOFF OPEN lra_eco (not signed off): 28 passed; open: electrical; not applicable: lock, rebuilt, levels, faults, record
 
 The project's own checks on `lra` all passed in the mend run: scan shift through all ten chains, the
 four-state simulation, clock insertion (3.24 ns at ss), hold-buffer share, SRAM input slew (0.456 ns at
-worst) and floorplan, each with its self-test. The own checks on `lra_eco` all passed too, with the ECO's change
-count (2.31% of the base's instances; 921 of the 1,465 changes are the diodes of its route's and mend rounds'
-antenna repair) and its unmoved clock tree, macros and registers. The release bars, applied to the mend
-run's build from the project folder with the lock compared (`signoff run signoff/lra.toml --release`):
+worst) and floorplan, each with its self-test. The own checks on `lra_eco` all passed too in the setup run,
+with the ECO's change count (2.31% of the base's instances; 921 of the 1,466 changes are the diodes of its
+route's and mend rounds' antenna repair) and its unmoved clock tree, macros and registers. The release bars,
+applied to the mend run's build from the project folder with the lock compared (`signoff run signoff/lra.toml
+--release`):
 
     SIGNOFF PASS lra: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
@@ -58,7 +61,7 @@ scoreboard in purple, release in orange, other logic and the clock tree in grey,
 | DRC | clean | clean (passes); SRAMs as black boxes | clean (passes); SRAMs as black boxes |
 | LVS | clean | clean (passes) | clean (passes) |
 | Antennas | none over the ratio | none (passes) | none (passes) |
-| Setup at ss, tt, ff | not negative | +0.090, +2.550, +3.555 ns (passes) | -0.017 ns at ss on 1 endpoint (misses); +2.601, +3.584 ns |
+| Setup at ss, tt, ff | not negative | +0.090, +2.550, +3.555 ns (passes) | +0.130, +2.601, +3.584 ns (passes) |
 | Hold at ss, tt, ff | not negative (`lra_eco` at 60 ps of uncertainty) | +0.220, +0.098, +0.042 ns (passes) | +0.156, +0.043, +0.032 ns (passes) |
 | Max transition and capacitance | 1.5 ns (`lra_eco` 1.0 ns) | none over (passes); worst 0.456 ns at ss | 462 slew pins at ss (worst 1.34 ns); capacitance passes |
 | Clock insertion at ss (own check) | at most 3.5 ns | 3.24 ns; 1.17 ns at ff | 3.32 ns; 1.19 ns at ff |
@@ -68,18 +71,19 @@ scoreboard in purple, release in orange, other logic and the clock tree in grey,
 | Hold buffers (own check) | under 8% of cell area | 0.68% (428 cells) | 0.79% (501 cells) |
 | SRAM input slew at ss (own check) | at most 0.5 ns | 0.456 ns (passes) | 0.485 ns (passes) |
 | Scan shift, four-state (own checks) | every chain, no unknown output | pass, pass | pass, pass |
-| ECO changes (own check) | at most 3% | | 1,465 of 63,451 (2.31%): 218 cells and 921 diodes added, 326 resized |
+| ECO changes (own check) | at most 3% | | 1,466 of 63,451 (2.31%): 218 cells and 921 diodes added, 327 resized |
 | Clock tree, macros, registers unmoved | ECO keeps them | | 0 changes among 11,307 instances and 1,251 clock nets (own check and sign-off's frozen check pass) |
 
-All figures are from the mend run: `lra` at commit 29fc4f7, `lra_eco` at 2980331. The SRAM view has one typical corner, and
+`lra` figures are from the mend run at commit 29fc4f7, `lra_eco` figures from the setup run at 6f0bef0 (its
+ECO, route and mend rounds at 2980331). The SRAM view has one typical corner, and
 its input-slew tables stop at 0.04 ns, so SRAM timing at every corner and at the measured input slews is
 extrapolated.
 
 Open items:
 
-- `lra_eco` is not signed off: it misses transition at ss (462 pins between 1.0 and 1.34 ns) and setup at ss
-  by 17 ps on one endpoint, the enable of the clock gate `u_release.u_snapshot_gate`, whose clock arrives
-  1.5 ns before the launching register's (figures in the table and in `signoff/pending`).
+- `lra_eco` is not signed off: it misses transition at ss (462 pins between 1.0 and 1.34 ns; figures in the
+  table and in `signoff/pending`). Its setup miss of the mend run (17 ps on the enable of the clock gate
+  `u_release.u_snapshot_gate`) is met in the setup run (+0.130 ns at ss).
 - The mend run is not a run from a clean checkout at one commit: the stages through `resize` come from the
   resize and release runs' build (their content is unchanged since). From an empty build the flow takes over
   8 hours here (the post-route repair routes every signal net again in 2 h 48 min, the ECO in 2 h 31 min).
@@ -89,7 +93,7 @@ Open items:
   between signal nets and held clock wires beside cells that a repair changed. The mend stages clear them:
   they list the nets of every marker of the router's own check, clock nets among them, and route them again
   around the other nets' held wires; clock nets routed so keep their cells, places and sinks.
-- `lra_eco` transition and setup, attempts: (1) repair to the limit: 915 pins over 1.0 ns in the resize run,
+- `lra_eco` transition, attempts: (1) repair to the limit: 915 pins over 1.0 ns in the resize run,
   on 120 nets, 110 of which the ECO did not change, since its route of every signal net lengthens them;
   (2) a slew repair in the mend stage after that route: it changed 89 cells in the congested region and its
   held route left 209 markers there (trial on the resize run's ECO); (3) the ECO's repair with a 5% margin:
@@ -102,15 +106,24 @@ Open items:
   extraction of round 9, but 13 markers of the router check after 10 rounds, 5 of them shorts at the south
   mouth of the channel between the second and third macros of the middle row, where their routes around the
   held wires stood still from round 5 on. A sign-off of that result without `--record` gave setup +0.096 ns
-  at ss, 55 slew pins (worst 1.224 ns) and 4 shorts in its routing check. What limits it is the held route in the crowded parts of the die; the figures of the attempt's
-  sign-off are in the record "Closing the production revision on its extracted wires".
+  at ss, 55 slew pins (worst 1.224 ns) and 4 shorts in its routing check; an 11th round that also freed the
+  held nets near the markers stood at 31 and 34 markers after two passes. (5) A round after the setup round
+  that sized 68 of the 75 drivers in place, buffering nothing: its route of 387 nets left 303 markers, 120 in
+  the kept region and 63 at the south mouths of the channels on either side of the middle row's second macro.
+  What limits it is the held route in the crowded parts of the die: a changed long net is routed again whole
+  and takes the shortest way round the macros. Records "Closing the production revision on its extracted
+  wires" and "Meeting the production revision's setup by sizing".
 - Lane 0's receiver input registers lie far from their ports on the west edge (1.4 and 1.8 mm for the two
   that were read), and the SRAM read registers 0.6 to 1.2 mm from the read pins, against the plan; both cost
   repair buffers, and the second about 14 mW on the read data.
 - The placement stages pad only `conb_1`; `and2_0` needs the same padding (npc.2), which the post-route repair
   applies by moving one cell of each such pair.
-- The mend run's sign-off with `--record` ran from a clone outside the project folder, where the lock check
-  compares nothing (N/A); the release run on the same build, from the project folder, compared it (passes).
+- The mend run's and the setup run's sign-offs with `--record` ran from a clone outside the project folder,
+  where the lock check compares nothing (N/A); the release run on the mend run's build, from the project folder,
+  compared it (passes).
+- The setup round sizes along the worst path with its own loop of `replace_cell`, since `repair_timing`'s
+  sizing stopped with signal 11 in the global router's database callback (`GlobalRouter::addDirtyNet` from
+  `dbInst::swapMaster`) in a session where `repair_design` had changed nothing before it.
 - Placement does not follow the plan's regions: fences per unit stopped global placement (GPL-0304).
 - The handed-off SDC sources the sign-off's `sdc.tcl` by its installed path, which the parent team needs too.
 - Power is 239.9 mW against the plan's estimate of 120 mW. The sign-off adds the specification's 8 mW a
@@ -123,11 +136,9 @@ Open items:
   again. `flow/resize.tcl` repeats the change count of `eco/lra_eco.tcl` and the clock-net hold of
   `flow/frozen.tcl`; `flow/resize.tcl` and `flow/reroute.tcl`, where a shared count would go, are inputs of
   stages that were not run again. `flow/reroute.tcl`'s marker-net reader splits a marker's sources as a Tcl
-  list, which drops the escapes of bracketed net names; `flow/mend.tcl` reads them as text. `flow/mend.tcl`
-  reads the slew violators' report twice in the same lines (the driver sizing and the SRAM buffers), and
-  `flow/flow.mk` spells out each of the ten closing rounds; a loop over them in make changed the rounds'
-  stage commands (a blank before the file names), so it was not kept, and the script's two readers are
-  inputs of the mend stages, whose runs a change would repeat.
+  list, which drops the escapes of bracketed net names; `flow/mend.tcl` reads them as text. `flow/flow.mk`
+  spells out each of the eleven closing rounds; a loop over them in make changed the rounds' stage commands
+  (a blank before the file names), so it was not kept.
 
 ## Building and testing
 
@@ -150,7 +161,7 @@ detailed placement with the floorplan check and its self-test, and runs `signoff
 | `make model` | model-checks the slot-ownership protocol with rumur (outside CI, under 2 minutes) |
 | `make flow` | synthesis through detailed placement, with the layout picture |
 | `make flow-routed` | the flow on to scan chains, clock tree, global and detailed routing, extraction, post-route repair and its route, the resize of its weak repeaters, two mend rounds on the extracted route, fill and GDS (`FINAL_FROM=mend` leaves out the second mend round, `FINAL_FROM=resize` both, `FINAL_FROM=eco` the resize too) |
-| `make flow-eco-gds` | the production revision `lra_eco` from `lra`'s final database, with its two mend rounds, to GDS (`ECO_FINAL_FROM=close10` takes the ten closing rounds after them, which leave router markers) |
+| `make flow-eco-gds` | the production revision `lra_eco` from `lra`'s final database, with its two mend rounds and the setup round, to GDS (`ECO_FINAL_FROM=mend_again` leaves the setup round out; `close1` to `close11` and `size1` take the attempts after the mend rounds, which leave router markers) |
 | `make flow-handoff`, `make flow-handoff-eco` | each revision's hand-off views in `build/flow/lra/handoff/REVISION`, with the abstract check |
 | `make signoff` | rebuilds both revisions to GDS and their hand-off views, signs both off whole, and runs the project's own checks on both, side by side (`SIGNOFF_ARGS=--record` to record the run; logs in `build/signoff`) |
 | `make own-checks` | the project's own checks: four-state and scan shift simulations, clock insertion and slew, SRAM input slew, hold buffers, floorplan, each with its self-test |
