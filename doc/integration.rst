@@ -357,8 +357,9 @@ the block's user:
   sized the drivers in place left 303 router markers (run record "Meeting the production revision's setup by
   sizing"), so the handed-off ``lra_eco`` is the setup run's, the mend run's with one repeater sized for
   setup.
-- ``lra``'s sign-off ran on a build that continued earlier runs' stages, not on one made from a clean checkout
-  at one commit.
+- ``lra`` was built again from an empty build folder (run record "The flow from an empty build folder") and
+  signed off with the same figures, but the release run over both revisions from one clean checkout, with
+  ``make signoff``, is not complete: ``lra_eco``'s part of it was not run.
 - The static drop share between the parent and the block has not been agreed.
 - The sign-off adds 8 mW a macro on top of the SRAM view's own power, so the power figure counts each macro at
   about 12.5 mW; logic and clock take about 115 mW against the plan's 40 mW.

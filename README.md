@@ -13,7 +13,9 @@ of `lra` is that of this commit. That run was not made from a clean checkout: it
 same content at every later commit and were not run again (started empty at commit 26c1f46 through the
 detailed route and its extraction, the repair and its route at 765e792, the stage `resize` at 56df1de). The
 two new mend stages, the fill, the views, the sign-off with `--record` and the project's own checks ran at
-29fc4f7 (record "Mending the routed database" in `runs/`). The production revision `lra_eco` is **not signed
+29fc4f7 (record "Mending the routed database" in `runs/`). A build of `lra` from an empty build folder at
+d7b206a wrote the same database byte for byte and signed off again with the same figures (record "The flow
+from an empty build folder"). The production revision `lra_eco` is **not signed
 off**: it misses only its 1.0 ns transition limit. Its ECO, route and mend rounds ran on that base at commit
 2980331, and its setup round, fill, views, sign-off with `--record` and own checks at commit 6f0bef0 (the setup
 run, record "Meeting the production revision's setup by sizing"), whose flow is that of this commit. The RTL
@@ -84,9 +86,14 @@ Open items:
 - `lra_eco` is not signed off: it misses transition at ss (462 pins between 1.0 and 1.34 ns; figures in the
   table and in `signoff/pending`). Its setup miss of the mend run (17 ps on the enable of the clock gate
   `u_release.u_snapshot_gate`) is met in the setup run (+0.130 ns at ss).
-- The mend run is not a run from a clean checkout at one commit: the stages through `resize` come from the
-  resize and release runs' build (their content is unchanged since). From an empty build the flow takes over
-  8 hours here (the post-route repair routes every signal net again in 2 h 48 min, the ECO in 2 h 31 min).
+- The release run from a clean checkout is not complete. Its first part (record "The flow from an empty build
+  folder") built `lra` from an empty build folder at commits e191b1b and d7b206a, whose `lra` stages are the
+  same, in 4 h 49 min (the post-route repair's route of every signal net 2 h 48 min, the detailed route
+  1 h 12 min), and wrote the same database, DEF and netlist as the mend run's build, byte for byte; its sign-off with `--record` at d7b206a gave SIGNOFF PASS lra with the mend run's figures, and
+  the own checks on `lra` passed. `lra_eco`'s stages from empty (its route of every signal net takes about 2 hours) and its sign-off were not
+  run in it, nor `make signoff` as one command.
+- The parasitics and the GDS carry the date of their writing, and the stage stamps hash the parasitics, so every
+  stage after an extraction runs again whenever the extraction does, even when the parasitics are the same.
 - Routing again on a routed database: a route of only the changed nets with every other net held as fixed
   wiring does not converge east of the middle macro row, so the post-route repair of `lra` and the ECO of
   `lra_eco` route every signal net again around the held clock tree. Those routes leave markers, most of them
