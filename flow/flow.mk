@@ -135,7 +135,7 @@ $(1)-extract: $(2)
 	@$$(STAGE) $(3)_extract flow/rc.tcl $$(COMMON) $$(KIT) $$(RCX).max.calibre $$(RCX).min.calibre $$(FLOW_OUT)/$(4).odb -- \
 		env RCX_MAX=$$(RCX).max.calibre RCX_MIN=$$(RCX).min.calibre RC_FROM=$(4) RC_TO=$(5) $$(OPENROAD) flow/rc.tcl
 $(1)-repair: $(1)-extract
-	@$$(STAGE) $(3)_repair flow/mend.tcl flow/frozen.tcl flow/clocked.tcl flow/reroute.tcl flow/abutment.tcl $$(COMMON) $$(KIT) $$(TIMING) $(6) \
+	@$$(STAGE) $(3)_repair flow/mend.tcl flow/sizing.tcl flow/frozen.tcl flow/clocked.tcl flow/reroute.tcl flow/abutment.tcl $$(COMMON) $$(KIT) $$(TIMING) $(6) \
 		$$(FLOW_OUT)/$(4).odb $$(FLOW_OUT)/$(5)_slow.spef $$(FLOW_OUT)/$(5)_fast.spef -- \
 		env $(7) MEND_FROM=$(4) MEND_RC=$(5) MEND_TO=$(5)_placed $$(OPENROAD) flow/mend.tcl
 $(1): $(1)-repair
@@ -247,6 +247,18 @@ ECO_SIZE_ENV := FLOW_SDC=$(ECO_MEND_SDC) MEND_ELECTRICAL=1 MEND_SIZE_ONLY=1 MEND
 	MEND_KEEP_SIZE=1
 $(eval $(call mend_stages,flow-eco-size1-revision,flow-eco-setup-revision,lra_eco_size1,eco/lra_eco_setup,eco/lra_eco_size1,\
 	$(ECO_MEND_SDC),$(ECO_SIZE_ENV)))
+
+# A keep round after the setup round sizes drivers of nets over the slew limit only where the stronger master
+# fits the routed wires as they are, and routes nothing (flow/keep.tcl)
+.PHONY: flow-eco-keep-revision-extract flow-eco-keep-revision
+flow-eco-keep-revision-extract: flow-eco-setup-revision
+	@$(STAGE) lra_eco_keep_extract flow/rc.tcl $(COMMON) $(KIT) $(RCX).max.calibre $(RCX).min.calibre $(ECO_OUT)/lra_eco_setup.odb -- \
+		env RCX_MAX=$(RCX).max.calibre RCX_MIN=$(RCX).min.calibre RC_FROM=eco/lra_eco_setup RC_TO=eco/lra_eco_keep $(OPENROAD) flow/rc.tcl
+flow-eco-keep-revision: flow-eco-keep-revision-extract
+	@$(STAGE) lra_eco_keep flow/keep.tcl flow/sizing.tcl flow/abutment.tcl flow/frozen.tcl flow/clocked.tcl $(COMMON) $(KIT) $(TIMING) \
+		$(ECO_MEND_SDC) $(ECO_OUT)/lra_eco_setup.odb $(ECO_OUT)/lra_eco_keep_slow.spef $(ECO_OUT)/lra_eco_keep_fast.spef -- \
+		env FLOW_SDC=$(ECO_MEND_SDC) KEEP_FROM=eco/lra_eco_setup KEEP_RC=eco/lra_eco_keep KEEP_TO=eco/lra_eco_keep \
+		$(OPENROAD) flow/keep.tcl
 
 # Fill the production revision's route. ECO_FINAL_FROM names the round whose database it takes: the setup
 # round by default, whose route of 4 nets left no marker of the router check; mend_again leaves it out. The
