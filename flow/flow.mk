@@ -285,7 +285,7 @@ REV_SDC_lra_eco := constraints/lra_eco_func.sdc constraints/lra_eco_shift.sdc
 # Files handed off beside the SDC: what it sources, and the ECO script
 REV_FILES_lra := constraints/lra_clock.tcl constraints/lra_ports.tcl
 REV_FILES_lra_eco := $(REV_SDC_lra) $(REV_FILES_lra) eco/lra_eco.tcl flow/frozen.tcl flow/reroute.tcl flow/abutment.tcl flow/held_route.py \
-	flow/held_merge.tcl flow/rc.tcl flow/mend.tcl
+	flow/held_merge.tcl flow/rc.tcl flow/mend.tcl flow/sizing.tcl flow/keep.tcl
 rev_constraints = $(filter constraints/%,$(REV_FILES_$(1)))
 
 # Rules that write each revision's database, DEF, netlist and GDS. Set one empty on the command line to hand
