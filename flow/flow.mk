@@ -260,11 +260,12 @@ flow-eco-keep-revision: flow-eco-keep-revision-extract
 		env FLOW_SDC=$(ECO_MEND_SDC) KEEP_FROM=eco/lra_eco_setup KEEP_RC=eco/lra_eco_keep KEEP_TO=eco/lra_eco_keep \
 		$(OPENROAD) flow/keep.tcl
 
-# Fill the production revision's route. ECO_FINAL_FROM names the round whose database it takes: the setup
-# round by default, whose route of 4 nets left no marker of the router check; mend_again leaves it out. The
-# closing rounds close1 to close11 leave markers (16, 11 and 13 after rounds 8 to 10, shorts among them; record
-# "Closing the production revision on its extracted wires").
-ECO_FINAL_FROM ?= setup
+# Fill the production revision's route. ECO_FINAL_FROM names the round whose database it takes: the keep round
+# by default, which sized 11 drivers on their wires and routed nothing (462 slew pins at ss to 393 by sign-off);
+# setup takes the setup round, whose route of 4 nets left no marker of the router check; mend_again leaves both
+# out. The closing rounds close1 to close11 leave markers (16, 11 and 13 after rounds 8 to 10, shorts among them;
+# record "Closing the production revision on its extracted wires").
+ECO_FINAL_FROM ?= keep
 flow-eco-revision: flow-eco-$(subst _,-,$(ECO_FINAL_FROM))-revision
 	@$(STAGE) lra_eco flow/final.tcl $(COMMON) $(KIT) $(ECO_OUT)/lra_eco_$(ECO_FINAL_FROM).odb -- \
 		env FINAL_FROM=eco/lra_eco_$(ECO_FINAL_FROM) FINAL_TO=eco/lra_eco $(OPENROAD) flow/final.tcl
