@@ -34,6 +34,7 @@ mend lra_eco        2980331  ECO, GDS      -0.017              -0.017     +0.032
 close lra_eco       90c86ce  ECO rounds    +0.096              0          +0.035             0           7           not read
 setup lra_eco       6f0bef0  ECO, GDS      +0.130              0          +0.032             0           0           637,873
 clean               d7b206a  GDS           +0.090              0          +0.042             0           0           632,284
+keep lra_eco        9675059  ECO, GDS      +0.130              0          +0.032             0           0           637,902
 ==================  =======  ============  ==================  =========  =================  ==========  ==========  ===============
 
 Placement timing uses ideal clocks, and placement is detailed placement. Overflow is the three-round
@@ -53,7 +54,7 @@ commit's only in those settings. Records: "First synthesis and the elastic-buffe
 "First routing pass", "First sign-off run", "Second routing pass", "Third routing pass", "Routing on a routed
 database", "Closing flow", "Release run", "Repeaters sized without wires" and "Mending the routed
 database", "Closing the production revision on its extracted wires", "Meeting the production revision's
-setup by sizing" and "The flow from an empty build folder". The closing rows are the sign-off's figures of the closing run (flow at
+setup by sizing", "The flow from an empty build folder" and "Sizing drivers on their routed wires". The closing rows are the sign-off's figures of the closing run (flow at
 26c1f46 through the detailed route, finished at 73255bf); their DRC figure is the router's count, and the
 lra_eco row's hold is at 60 ps of uncertainty. The release rows are the sign-off's figures of the release run
 (record "Release run": flow at 26c1f46 through the extraction of the detailed route, post-route repair and route
@@ -72,7 +73,9 @@ DRC figure that sign-off's routing check (4 shorts among 7 entries), and the lra
 uncertainty; the flow does not take it. The setup lra_eco row is the sign-off's figures of the setup run
 (record "Meeting the production revision's setup by sizing": the mend run's build through ``lra_eco``'s mend
 rounds, then the setup round, fill, views and sign-off with ``--record`` at 6f0bef0); its DRC figure is the
-sign-off's routing check, and its hold is at 60 ps of uncertainty. The clean row is the sign-off's figures of ``lra`` built from
+sign-off's routing check, and its hold is at 60 ps of uncertainty. The keep lra_eco row is the sign-off's figures, without
+``--record``, of the keep round on the setup run's build at 9675059 (record "Sizing drivers on their routed
+wires"); its DRC figure is the sign-off's routing check, and its hold is at 60 ps of uncertainty. The clean row is the sign-off's figures of ``lra`` built from
 an empty build folder (record "The flow from an empty build folder": ``make flow-handoff`` from e191b1b, the
 clone brought to d7b206a while it ran, sign-off with ``--record`` at d7b206a); its DRC figure is the sign-off's
 routing check.
