@@ -13,11 +13,13 @@ built to the base limits. ``lra_eco`` is the production revision, made from the 
 script that repairs hold with 60 ps of uncertainty and transition to 1.0 ns. Both describe one cell named
 ``lra``, so you read the views of one revision at a time.
 
-The engineering revision ``lra`` is signed off: SIGNOFF PASS in the mend run, recorded in run record "Mending
-the routed database". The production revision ``lra_eco`` is not: in the setup run (run record "Meeting the
-production revision's setup by sizing") it misses only the 1.0 ns transition limit. The measured figures of
-``lra`` come from the mend run and those of ``lra_eco`` from the setup run unless their row names another, and
-they stand once, in the table of section Measured figures.
+The engineering revision ``lra`` is signed off: SIGNOFF PASS in the release 1.0 run at commit ca6e553 (run
+record "Release 1.0"), whose ``lra`` database is the mend run's byte for byte (run record "Mending the routed
+database"). The production revision ``lra_eco`` is not: in the release 1.0 run it misses only the 1.0 ns
+transition limit (393 pins at ss). The release 1.0 run gave the mend run's figures for ``lra`` and the setup
+run's for ``lra_eco`` (run record "Meeting the production revision's setup by sizing") but for the rows that
+name release 1.0, since its ``lra_eco`` adds the keep round (run record "Sizing drivers on their routed
+wires"). The measured figures stand once, in the table of section Measured figures.
 
 Outline and pins
 ----------------
@@ -235,7 +237,9 @@ and stops otherwise. It then holds the handed-off abstract to the GDS and the DE
      - any
      - one file a mode
    * - ECO script
-     - ``lra_eco.tcl`` (``lra_eco`` only)
+     - ``lra_eco.tcl`` with the flow scripts that its route and its mend, setup and keep rounds run
+       (``held_route.py``, ``held_merge.tcl``, ``rc.tcl``, ``mend.tcl``, ``keep.tcl``, ``sizing.tcl`` and the
+       procedures that they source; ``lra_eco`` only)
      - any
      - any
 
@@ -274,7 +278,7 @@ Measured figures
 ----------------
 
 Runs are named as in the run table. The mend run is recorded in run record "Mending the routed database", the
-setup run (``lra_eco`` only) in "Meeting the production revision's setup by sizing", the resize run in "Repeaters sized without wires", the release run in "Release run", the closing run in "Closing flow". Figures marked as estimates rest on the typical-only SRAM view or on the 8 mW macro power.
+setup run (``lra_eco`` only) in "Meeting the production revision's setup by sizing", the resize run in "Repeaters sized without wires", the release run in "Release run", the closing run in "Closing flow", the release 1.0 run in "Release 1.0". Figures marked as estimates rest on the typical-only SRAM view or on the 8 mW macro power.
 
 .. list-table::
    :header-rows: 1
@@ -294,8 +298,8 @@ setup run (``lra_eco`` only) in "Meeting the production revision's setup by sizi
      - release
    * - standard-cell area without taps and fill
      -
-     - 632,284 um2 (``lra``), 637,873 um2 (``lra_eco``)
-     - mend; setup
+     - 632,284 um2 (``lra``), 637,902 um2 (``lra_eco``)
+     - mend; release 1.0
    * - clock insertion delay at ss, extracted wires, earliest to latest register
      - 3.5 ns
      - 2.01 to 3.24 ns (latest ``g_link[8].u_rx.u_buffer.words[245]_reg``) on ``lra``; the same tree, up to
@@ -303,9 +307,9 @@ setup run (``lra_eco`` only) in "Meeting the production revision's setup by sizi
      - release; mend; setup
    * - clock insertion delay at ff, extracted wires, earliest to latest register
      -
-     - 0.75 to 1.16 ns (release); up to 1.17 ns on ``lra`` in the mend run and 1.19 ns on ``lra_eco`` in the
-       setup run
-     - release, mend, setup
+     - 0.75 to 1.16 ns (release); up to 1.17 ns on ``lra`` in the mend run and 1.18 ns on ``lra_eco`` in the
+       release 1.0 run
+     - release, mend, release 1.0
    * - port registers from the mean arrival
      - 300 ps, 500 ps with a macro on the path
      - within the limits (sign-off ``clocks`` passed on both revisions), 348 ps at most on ``lra``, 361 ps
@@ -321,8 +325,8 @@ setup run (``lra_eco`` only) in "Meeting the production revision's setup by sizi
      - mend; setup
    * - pins over the transition and capacitance limits at ss
      - none
-     - none at 1.5 ns (``lra``), 462 and none at 1.0 ns (``lra_eco``)
-     - mend; setup
+     - none at 1.5 ns (``lra``), 393 and none at 1.0 ns (``lra_eco``)
+     - mend; release 1.0
    * - scan flops and chain lengths
      - ten chains within one flop
      - 9,625 flops, 963 in chains 0 to 4 and 962 in chains 5 to 9, every chain shifted in simulation
@@ -350,16 +354,16 @@ Open items
 ``lra`` is signed off; ``lra_eco`` is not. These items stand between ``lra_eco`` and sign-off, or affect you as
 the block's user:
 
-- ``lra_eco`` misses transition: 462 pins between 1.0 and 1.34 ns at ss (setup run). Setup, hold, routing,
-  DRC, LVS and antenna pass. Its views are built but not signed off. Closing rounds on its extracted wires (run
-  record "Closing the production revision on its extracted wires") left 55 slew pins, most of them driven from
-  inside the congested region east of the middle macro row, but their routes left 4 shorts, and a round that
-  sized the drivers in place left 303 router markers (run record "Meeting the production revision's setup by
-  sizing"), so the handed-off ``lra_eco`` is the setup run's, the mend run's with one repeater sized for
-  setup.
-- ``lra`` was built again from an empty build folder (run record "The flow from an empty build folder") and
-  signed off with the same figures, but the release run over both revisions from one clean checkout, with
-  ``make signoff``, is not complete: ``lra_eco``'s part of it was not run.
+- ``lra_eco`` misses transition: 393 pins between 1.0 and 1.34 ns at ss (release 1.0 run). Setup, hold,
+  routing, DRC, LVS and antenna pass. Its views are built but not signed off. Closing rounds on its extracted
+  wires (run record "Closing the production revision on its extracted wires") left 55 slew pins, most of them
+  driven from inside the congested region east of the middle macro row, but their routes left 4 shorts, and a
+  round that sized the drivers in place left 303 router markers (run record "Meeting the production
+  revision's setup by sizing"), so the handed-off ``lra_eco`` is the keep round's: the setup run's, with 11
+  drivers sized where the stronger master fits the routed wires and no wire changed (run record "Sizing
+  drivers on their routed wires").
+- The release 1.0 run ran in one build folder that began empty, but as three commands, since the flow from
+  empty takes about 8 hours (run record "Release 1.0").
 - The static drop share between the parent and the block has not been agreed.
 - The sign-off adds 8 mW a macro on top of the SRAM view's own power, so the power figure counts each macro at
   about 12.5 mW; logic and clock take about 115 mW against the plan's 40 mW.

@@ -35,6 +35,8 @@ close lra_eco       90c86ce  ECO rounds    +0.096              0          +0.035
 setup lra_eco       6f0bef0  ECO, GDS      +0.130              0          +0.032             0           0           637,873
 clean               d7b206a  GDS           +0.090              0          +0.042             0           0           632,284
 keep lra_eco        9675059  ECO, GDS      +0.130              0          +0.032             0           0           637,902
+release-1           ca6e553  GDS           +0.090              0          +0.042             0           0           632,284
+release-1 lra_eco   ca6e553  ECO, GDS      +0.130              0          +0.032             0           0           637,902
 ==================  =======  ============  ==================  =========  =================  ==========  ==========  ===============
 
 Placement timing uses ideal clocks, and placement is detailed placement. Overflow is the three-round
@@ -54,7 +56,7 @@ commit's only in those settings. Records: "First synthesis and the elastic-buffe
 "First routing pass", "First sign-off run", "Second routing pass", "Third routing pass", "Routing on a routed
 database", "Closing flow", "Release run", "Repeaters sized without wires" and "Mending the routed
 database", "Closing the production revision on its extracted wires", "Meeting the production revision's
-setup by sizing", "The flow from an empty build folder" and "Sizing drivers on their routed wires". The closing rows are the sign-off's figures of the closing run (flow at
+setup by sizing", "The flow from an empty build folder", "Sizing drivers on their routed wires" and "Release 1.0". The closing rows are the sign-off's figures of the closing run (flow at
 26c1f46 through the detailed route, finished at 73255bf); their DRC figure is the router's count, and the
 lra_eco row's hold is at 60 ps of uncertainty. The release rows are the sign-off's figures of the release run
 (record "Release run": flow at 26c1f46 through the extraction of the detailed route, post-route repair and route
@@ -75,7 +77,10 @@ uncertainty; the flow does not take it. The setup lra_eco row is the sign-off's 
 rounds, then the setup round, fill, views and sign-off with ``--record`` at 6f0bef0); its DRC figure is the
 sign-off's routing check, and its hold is at 60 ps of uncertainty. The keep lra_eco row is the sign-off's figures, without
 ``--record``, of the keep round on the setup run's build at 9675059 (record "Sizing drivers on their routed
-wires"); its DRC figure is the sign-off's routing check, and its hold is at 60 ps of uncertainty. The clean row is the sign-off's figures of ``lra`` built from
+wires"); its DRC figure is the sign-off's routing check, and its hold is at 60 ps of uncertainty. The release-1 rows are the sign-off's figures of the release run (record "Release 1.0": ``make signoff
+SIGNOFF_ARGS=--record`` at ca6e553 in a build folder that began empty, whose earlier stages ran at e191b1b,
+d7b206a and 205b3e1 in it); their DRC figure is the sign-off's routing check, and the lra_eco row's hold is at
+60 ps of uncertainty. The clean row is the sign-off's figures of ``lra`` built from
 an empty build folder (record "The flow from an empty build folder": ``make flow-handoff`` from e191b1b, the
 clone brought to d7b206a while it ran, sign-off with ``--record`` at d7b206a); its DRC figure is the sign-off's
 routing check.

@@ -7,50 +7,55 @@ eight cycles (10.02 million events a second) to the trigger-algorithm neighbor. 
 
 ## Status
 
-The engineering revision `lra` is **signed off**: SIGNOFF PASS in the mend run at commit 29fc4f7, whose flow
-of `lra` is that of this commit. That run was not made from a clean checkout: its build continued the resize run's
-(record "Repeaters sized without wires"), whose stages through the post-route repair and its route have the
-same content at every later commit and were not run again (started empty at commit 26c1f46 through the
-detailed route and its extraction, the repair and its route at 765e792, the stage `resize` at 56df1de). The
-two new mend stages, the fill, the views, the sign-off with `--record` and the project's own checks ran at
-29fc4f7 (record "Mending the routed database" in `runs/`). A build of `lra` from an empty build folder at
-d7b206a wrote the same database byte for byte and signed off again with the same figures (record "The flow
-from an empty build folder"). The production revision `lra_eco` is **not signed
-off**: it misses only its 1.0 ns transition limit. Its ECO, route and mend rounds ran on that base at commit
-2980331, and its setup round, fill, views, sign-off with `--record` and own checks at commit 6f0bef0 (the setup
-run, record "Meeting the production revision's setup by sizing"), whose flow is that of this commit. The RTL
-is frozen at commit 1ccf84e. The block ships in two revisions from one routed database: `lra` at the base
-limits, and `lra_eco`, which a script (`eco/lra_eco.tcl`, with the mend stages after its route) makes from
-`lra`'s final database with 60 ps of hold uncertainty and a 1.0 ns transition limit. Closing rounds after the ECO's mend rounds (record "Closing the production revision
-on its extracted wires", commits 7ae024c to 90c86ce) took the slew pins out everywhere but in the congested
-region east of the middle macro row, but their routes around the held wires left 10 to 34 markers of the router
-check, shorts among them, after each of rounds 8 to 11, and a round that sized the slew pins' drivers in place
-left 303. The flow builds `lra_eco` from the setup round (`ECO_FINAL_FROM=setup`, the default), which sized one
-repeater on the one setup path that the mend run missed and routed 4 nets again; every `lra_eco` figure below
-is the setup run's. Runs table in `runs/runs.rst`.
+Release 1.0 is the release run (record "Release 1.0" in `runs/`): `make signoff SIGNOFF_ARGS=--record` at
+commit ca6e553, in a clone whose build folder began empty. Every figure below is that run's unless it names
+another. Later commits change only records.
 
-The verdicts, `lra` from the mend run and `lra_eco` from the setup run:
+- The engineering revision `lra` is **signed off**: SIGNOFF PASS, and the release bars pass.
+- The production revision `lra_eco` is **not signed off**: it misses only its 1.0 ns transition limit (393
+  pins at ss, worst 1.34 ns). Setup, hold at 60 ps, routing, LVS, DRC, antennas, IR and its frozen clock tree,
+  macros and registers pass.
+
+The flow from an empty build folder takes about 8 hours, longer than one working session on this machine, so
+the build ran as three commands in that one folder: `make flow-handoff` built `lra` from synthesis to its
+hand-off views (commits e191b1b and d7b206a, whose `lra` stages are the same; record "The flow from an empty
+build folder"), a `make signoff SIGNOFF_ARGS=--record` at 205b3e1 built `lra_eco`'s ECO, its route of every signal net and
+its mend and setup rounds and was stopped as its fill stage began, and the release run at ca6e553 ran the
+rest: the mend repairs again (their script changed; same change files, so no route ran again), the keep
+round, `lra_eco`'s fill, views and abstract, both sign-offs and the project's own checks. No stage came from
+another build, and the databases equal the earlier runs' byte for byte. The RTL is frozen at commit 1ccf84e.
+
+The block ships in two revisions from one routed database: `lra` at the base limits, and `lra_eco`, which a
+script (`eco/lra_eco.tcl`, with the mend, setup and keep rounds after its route) makes from `lra`'s final
+database with 60 ps of hold uncertainty and a 1.0 ns transition limit. The keep round (record "Sizing drivers
+on their routed wires") sizes drivers only where the stronger master fits the routed wires and routes
+nothing: 11 drivers, 462 slew pins at ss to 393. Runs table in `runs/runs.rst`.
+
+The release run's verdicts:
 
     SIGNOFF PASS lra: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
     SIGNOFF OPEN lra_eco (not signed off): 28 passed; open: electrical; not applicable: lock, rebuilt, levels, faults, record
 
-The project's own checks on `lra` all passed in the mend run: scan shift through all ten chains, the
-four-state simulation, clock insertion (3.24 ns at ss), hold-buffer share, SRAM input slew (0.456 ns at
-worst) and floorplan, each with its self-test. The own checks on `lra_eco` all passed too in the setup run,
-with the ECO's change count (2.31% of the base's instances; 921 of the 1,466 changes are the diodes of its
-route's and mend rounds' antenna repair) and its unmoved clock tree, macros and registers. The release bars,
-applied to the mend run's build from the project folder with the lock compared (`signoff run signoff/lra.toml
---release`):
+The project's own checks passed on both revisions in it (`OWN_CHECKS PASS` twice): scan shift through all
+ten chains, the four-state simulation, clock insertion (3.24 ns at ss on `lra`, 3.32 ns on `lra_eco`),
+hold-buffer share, SRAM input slew (0.456 and 0.485 ns at worst) and floorplan, each with its self-test, and
+on `lra_eco` the ECO's change count (2.32% of the base's instances; 921 of the 1,470 changes are the diodes of
+its route's and mend rounds' antenna repair) and its unmoved clock tree, macros and registers. The release
+bars, applied to the release run's build of `lra` from the project folder with the lock compared, at commit
+cba23f2 (`signoff run signoff/lra.toml --release`):
 
     SIGNOFF PASS lra: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+They were not applied to `lra_eco`, which does not pass.
+
 ![Routed layout](runs/lra_routed.png)
 
-The picture shows the cells of the mend run's final `lra` database (taps, diodes and fill left out):
+The picture shows the cells of `lra`'s final database in the release run, the same file as the mend run's (taps,
+diodes and fill left out):
 receivers in red, writers in light red, lanes and position map in blue, framer and monitor in green,
 scoreboard in purple, release in orange, other logic and the clock tree in grey, SRAM macros in light grey.
 
-| Target | Specification | `lra` | `lra_eco` |
+| Target | Specification | `lra`, release run at ca6e553 | `lra_eco`, release run at ca6e553 |
 |---|---|---|---|
 | Events | one every 8 cycles | 8.000 cycles an event | 8.000 cycles an event |
 | Release to first beat | at most 6 cycles | 5 cycles | 5 cycles |
@@ -65,33 +70,29 @@ scoreboard in purple, release in orange, other logic and the clock tree in grey,
 | Antennas | none over the ratio | none (passes) | none (passes) |
 | Setup at ss, tt, ff | not negative | +0.090, +2.550, +3.555 ns (passes) | +0.130, +2.601, +3.584 ns (passes) |
 | Hold at ss, tt, ff | not negative (`lra_eco` at 60 ps of uncertainty) | +0.220, +0.098, +0.042 ns (passes) | +0.156, +0.043, +0.032 ns (passes) |
-| Max transition and capacitance | 1.5 ns (`lra_eco` 1.0 ns) | none over (passes); worst 0.456 ns at ss | 462 slew pins at ss (worst 1.34 ns); capacitance passes |
-| Clock insertion at ss (own check) | at most 3.5 ns | 3.24 ns; 1.17 ns at ff | 3.32 ns; 1.19 ns at ff |
+| Max transition and capacitance | 1.5 ns (`lra_eco` 1.0 ns) | none over (passes) | 393 slew pins at ss (worst 1.34 ns); capacitance passes |
+| Clock insertion at ss (own check) | at most 3.5 ns | 3.24 ns; 1.17 ns at ff | 3.32 ns; 1.18 ns at ff |
 | Port registers and clock-pin slew | within the sign-off's limits | pass (port registers 348 ps from the mean at ss) | pass (361 ps) |
 | Static IR drop | 3% a rail | 0.64% (11.5 mV) | 0.64% (11.5 mV) |
 | Power on the workload | estimate | 239.9 mW | 240.3 mW |
 | Hold buffers (own check) | under 8% of cell area | 0.68% (428 cells) | 0.79% (501 cells) |
 | SRAM input slew at ss (own check) | at most 0.5 ns | 0.456 ns (passes) | 0.485 ns (passes) |
 | Scan shift, four-state (own checks) | every chain, no unknown output | pass, pass | pass, pass |
-| ECO changes (own check) | at most 3% | | 1,466 of 63,451 (2.31%): 218 cells and 921 diodes added, 327 resized |
+| ECO changes (own check) | at most 3% | | 1,470 of 63,451 (2.32%): 218 cells and 921 diodes added, 331 resized |
 | Clock tree, macros, registers unmoved | ECO keeps them | | 0 changes among 11,307 instances and 1,251 clock nets (own check and sign-off's frozen check pass) |
 
-`lra` figures are from the mend run at commit 29fc4f7, `lra_eco` figures from the setup run at 6f0bef0 (its
-ECO, route and mend rounds at 2980331). The SRAM view has one typical corner, and
-its input-slew tables stop at 0.04 ns, so SRAM timing at every corner and at the measured input slews is
-extrapolated.
+Every figure in the table is the release run's, at commit ca6e553; `lra`'s equal the mend run's (29fc4f7) and
+`lra_eco`'s the setup run's (6f0bef0) but for the transition row, the clock insertion at ff and the ECO's count.
+The SRAM view has one typical corner, and its input-slew tables stop at 0.04 ns, so SRAM timing at every corner
+and at the measured input slews is extrapolated.
 
 Open items:
 
-- `lra_eco` is not signed off: it misses transition at ss (462 pins between 1.0 and 1.34 ns; figures in the
-  table and in `signoff/pending`). Its setup miss of the mend run (17 ps on the enable of the clock gate
-  `u_release.u_snapshot_gate`) is met in the setup run (+0.130 ns at ss).
-- The release run from a clean checkout is not complete. Its first part (record "The flow from an empty build
-  folder") built `lra` from an empty build folder at commits e191b1b and d7b206a, whose `lra` stages are the
-  same, in 4 h 49 min (the post-route repair's route of every signal net 2 h 48 min, the detailed route
-  1 h 12 min), and wrote the same database, DEF and netlist as the mend run's build, byte for byte; its sign-off with `--record` at d7b206a gave SIGNOFF PASS lra with the mend run's figures, and
-  the own checks on `lra` passed. `lra_eco`'s stages from empty (its route of every signal net takes about 2 hours) and its sign-off were not
-  run in it, nor `make signoff` as one command.
+- `lra_eco` is not signed off: it misses transition at ss (393 pins between 1.0 and 1.34 ns; figures in the
+  table and in `signoff/pending`).
+- The release run is not one command from empty: the flow takes about 8 hours from an empty build folder, so
+  the build ran as three commands in one folder that began empty (above and record "Release 1.0"). The
+  release bars were applied to `lra` only.
 - The parasitics and the GDS carry the date of their writing, and the stage stamps hash the parasitics, so every
   stage after an extraction runs again whenever the extraction does, even when the parasitics are the same.
 - Routing again on a routed database: a route of only the changed nets with every other net held as fixed
@@ -118,16 +119,19 @@ Open items:
   that sized 68 of the 75 drivers in place, buffering nothing: its route of 387 nets left 303 markers, 120 in
   the kept region and 63 at the south mouths of the channels on either side of the middle row's second macro.
   What limits it is the held route in the crowded parts of the die: a changed long net is routed again whole
-  and takes the shortest way round the macros. Records "Closing the production revision on its extracted
-  wires" and "Meeting the production revision's setup by sizing".
+  and takes the shortest way round the macros. (6) The keep round: sizing only where the stronger master fits
+  the routed wires, routing nothing, took 69 pins out (462 to 393); of the other 64 drivers, 58 have no
+  stronger master that fits their wires and 6 none at all. Not tried: the base flow's repair toward 1.0 ns
+  before its route (design review finding 10), which reruns `lra` from placement. Records "Closing the
+  production revision on its extracted wires", "Meeting the production revision's setup by sizing" and
+  "Sizing drivers on their routed wires".
 - Lane 0's receiver input registers lie far from their ports on the west edge (1.4 and 1.8 mm for the two
   that were read), and the SRAM read registers 0.6 to 1.2 mm from the read pins, against the plan; both cost
   repair buffers, and the second about 14 mW on the read data.
 - The placement stages pad only `conb_1`; `and2_0` needs the same padding (npc.2), which the post-route repair
   applies by moving one cell of each such pair.
-- The mend run's and the setup run's sign-offs with `--record` ran from a clone outside the project folder,
-  where the lock check compares nothing (N/A); the release run on the mend run's build, from the project folder,
-  compared it (passes).
+- The release run's sign-offs with `--record` ran from a clone outside the project folder, where the lock
+  check compares nothing (N/A); the release bars on its build of `lra`, from the project folder, compared it.
 - The setup round sizes along the worst path with its own loop of `replace_cell`, since `repair_timing`'s
   sizing stopped with signal 11 in the global router's database callback (`GlobalRouter::addDirtyNet` from
   `dbInst::swapMaster`) in a session where `repair_design` had changed nothing before it.
@@ -168,7 +172,7 @@ detailed placement with the floorplan check and its self-test, and runs `signoff
 | `make model` | model-checks the slot-ownership protocol with rumur (outside CI, under 2 minutes) |
 | `make flow` | synthesis through detailed placement, with the layout picture |
 | `make flow-routed` | the flow on to scan chains, clock tree, global and detailed routing, extraction, post-route repair and its route, the resize of its weak repeaters, two mend rounds on the extracted route, fill and GDS (`FINAL_FROM=mend` leaves out the second mend round, `FINAL_FROM=resize` both, `FINAL_FROM=eco` the resize too) |
-| `make flow-eco-gds` | the production revision `lra_eco` from `lra`'s final database, with its two mend rounds and the setup round, to GDS (`ECO_FINAL_FROM=mend_again` leaves the setup round out; `close1` to `close11` and `size1` take the attempts after the mend rounds, which leave router markers) |
+| `make flow-eco-gds` | the production revision `lra_eco` from `lra`'s final database, with its two mend rounds, the setup round and the keep round, to GDS (`ECO_FINAL_FROM=setup` leaves the keep round out, `mend_again` both; `close1` to `close11` and `size1` take the attempts after the mend rounds, which leave router markers) |
 | `make flow-handoff`, `make flow-handoff-eco` | each revision's hand-off views in `build/flow/lra/handoff/REVISION`, with the abstract check |
 | `make signoff` | rebuilds both revisions to GDS and their hand-off views, signs both off whole, and runs the project's own checks on both, side by side (`SIGNOFF_ARGS=--record` to record the run; logs in `build/signoff`) |
 | `make own-checks` | the project's own checks: four-state and scan shift simulations, clock insertion and slew, SRAM input slew, hold buffers, floorplan, each with its self-test |
