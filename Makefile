@@ -8,6 +8,7 @@ help:
 	@echo "make flow                      synthesis through detailed placement, with a picture"
 	@echo "make flow-place                synthesis through global placement"
 	@echo "make flow-redo FLOW_FROM=NAME  restart the flow from one stage"
+	@echo "make flow-stage-selftest       show the stage stamps skipping and running as they must"
 	@echo "make flow-ci                   the flow and its checks as CI runs them"
 	@echo "make check-floorplan           hold the placed design to the floorplan targets"
 	@echo "make check-floorplan-selftest  show each floorplan check failing on a bad input"

@@ -373,6 +373,11 @@ check-abstract:
 check-abstract-selftest:
 	@$(known_revision) $(call abstract_check,$(REVISION)) --selftest $(FLOW_BUILD)/selftest/abstract_$(REVISION)
 
+# Show the stage stamp skipping a new SPEF date and running on a real change or stopping on a missing input
+.PHONY: flow-stage-selftest
+flow-stage-selftest:
+	@sh flow/stage_selftest.sh $(STAGE) $(FLOW_BUILD)/selftest/stage
+
 # Restart from one stage, e.g. make flow-redo FLOW_FROM=floorplan, or FLOW_FROM=cts FLOW_TARGET=flow-routed
 FLOW_TARGET ?= flow
 flow-redo:

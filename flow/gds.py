@@ -61,5 +61,10 @@ if empty:
 orphans = [cell.name for cell in result.top_cells() if cell.name != top_name]
 if orphans:
     sys.exit(f"gds: orphan cells {orphans[:5]}")
-result.write(gds_path)
+
+# Write fixed dates in the library and structure headers, so that a stream of the same layout is the same file
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+result.write(gds_path, save_options)
 print(f"gds: wrote {gds_path} with {sum(1 for _ in result.each_cell())} cells")

@@ -19,8 +19,18 @@ for input in $inputs; do
         exit 1
     fi
 done
-# Skip the stage when its inputs and command are unchanged
-hash=$( (echo "$*"; sha256sum $inputs | cut -d' ' -f1) | sha256sum | cut -d' ' -f1)
+# Skip the stage when its inputs and command are unchanged. A SPEF is hashed without its *DATE line, so
+# that an extraction run again on the same wires leaves the later stages up to date.
+hash=$(
+    echo "$*"
+    for input in $inputs; do
+        case $input in
+            *.spef) sed '/^\*DATE /d' "$input" ;;
+            *) cat "$input" ;;
+        esac | sha256sum | cut -d' ' -f1
+    done
+)
+hash=$(echo "$hash" | sha256sum | cut -d' ' -f1)
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
     echo "flow: $name is up to date"
     exit 0
