@@ -27,7 +27,7 @@ COMMON := flow/kit.tcl flow/settings.tcl $(LIB_SS) $(LIB_FF) $(TECH_LEF) $(CELL_
 TIMING := flow/parasitics.tcl flow/report.tcl constraints/lra_flow.sdc constraints/lra_clock.tcl constraints/lra_ports.tcl /opt/signoff/sdc.tcl
 KIT := $(SRAM_LIB) $(SRAM_LIB_FAST) $(SRAM_LEF)
 
-.PHONY: flow flow-ci flow-kit flow-redo flow-image flow-notes flow-notes-routed flow-routed flow-extract flow-eco-repair flow-eco flow-resize-repair flow-eco-repair-revision flow-eco-route-revision flow-eco-revision flow-eco-gds flow-image-routed flow-views flow-handoff \
+.PHONY: flow flow-ci flow-kit flow-redo flow-image flow-routed flow-extract flow-eco-repair flow-eco flow-resize-repair flow-eco-repair-revision flow-eco-route-revision flow-eco-revision flow-eco-gds flow-image-routed flow-views flow-handoff \
 	$(addprefix flow-,$(FLOW_STAGES))
 
 flow: flow-detail flow-image
@@ -192,61 +192,13 @@ $(eval $(call mend_stages,flow-eco-mend-revision,flow-eco-route-revision,lra_eco
 $(eval $(call mend_stages,flow-eco-mend-again-revision,flow-eco-mend-revision,lra_eco_mend_again,eco/lra_eco_mend,eco/lra_eco_mend_again,\
 	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
 
-# Closing rounds on the ECO's extracted wires, after its mend rounds. Rounds 1 and 3 repair slew and
-# capacitance, size up the drivers of nets that stay over the limit or buffer them, and repair setup by sizing;
-# rounds 2 and 4 to 10 route again the nets of the router check's markers. Each round routes its nets around the held wires. The route of
-# every signal net after the ECO's repair lengthened nets that the repair had left under the limit (462 slew
-# pins at ss in the mend run) and one path to a clock gate's enable (-0.017 ns). The repairs keep out of the
-# congested region east of the middle macro row: a trial that changed 21 cells there left 161 of its 296
-# markers in it after two rounds, and one that only sized 7 cells there where they fitted left 57 of 112.
-ECO_CLOSE_ENV := FLOW_SDC=$(ECO_MEND_SDC) MEND_ELECTRICAL=1 MEND_WIRE_SLEW=1 MEND_SETUP=1 MEND_KEEP="2250 950 2800 1300"
-$(eval $(call mend_stages,flow-eco-close1-revision,flow-eco-mend-again-revision,lra_eco_close1,eco/lra_eco_mend_again,eco/lra_eco_close1,\
-	$(ECO_MEND_SDC),$(ECO_CLOSE_ENV)))
-$(eval $(call mend_stages,flow-eco-close2-revision,flow-eco-close1-revision,lra_eco_close2,eco/lra_eco_close1,eco/lra_eco_close2,\
-	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
-$(eval $(call mend_stages,flow-eco-close3-revision,flow-eco-close2-revision,lra_eco_close3,eco/lra_eco_close2,eco/lra_eco_close3,\
-	$(ECO_MEND_SDC),$(ECO_CLOSE_ENV)))
-$(eval $(call mend_stages,flow-eco-close4-revision,flow-eco-close3-revision,lra_eco_close4,eco/lra_eco_close3,eco/lra_eco_close4,\
-	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
-$(eval $(call mend_stages,flow-eco-close5-revision,flow-eco-close4-revision,lra_eco_close5,eco/lra_eco_close4,eco/lra_eco_close5,\
-	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
-
-$(eval $(call mend_stages,flow-eco-close6-revision,flow-eco-close5-revision,lra_eco_close6,eco/lra_eco_close5,eco/lra_eco_close6,\
-	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
-$(eval $(call mend_stages,flow-eco-close7-revision,flow-eco-close6-revision,lra_eco_close7,eco/lra_eco_close6,eco/lra_eco_close7,\
-	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
-$(eval $(call mend_stages,flow-eco-close8-revision,flow-eco-close7-revision,lra_eco_close8,eco/lra_eco_close7,eco/lra_eco_close8,\
-	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
-$(eval $(call mend_stages,flow-eco-close9-revision,flow-eco-close8-revision,lra_eco_close9,eco/lra_eco_close8,eco/lra_eco_close9,\
-	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
-$(eval $(call mend_stages,flow-eco-close10-revision,flow-eco-close9-revision,lra_eco_close10,eco/lra_eco_close9,eco/lra_eco_close10,\
-	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
-
-# Round 11 routes the markers' nets in up to three passes, each later pass with the held nets near the last
-# pass's markers: after rounds 8 to 10, the markers that stayed lay at the south mouth of the channel between
-# the 2nd and 3rd middle-row macros and beside one power via stack. It did not converge there: 31 markers after
-# its first pass (10 nets), 34 after its second (153 nets, 133 of them freed near the markers), and the third
-# was stopped.
-$(eval $(call mend_stages,flow-eco-close11-revision,flow-eco-close10-revision,lra_eco_close11,eco/lra_eco_close10,eco/lra_eco_close11,\
-	$(ECO_MEND_SDC),$(ECO_MEND_ENV),3))
-
 # A setup round on the mend run's lra_eco: setup repaired by sizing alone, with slew and capacitance left as
-# they are and the kept region kept out, for the one path that the ECO's route left short, without the closing
-# rounds' long-net repairs, whose routes crowded the channel mouths.
+# they are and the kept region kept out, for the one path that the ECO's route left short. It leaves out the
+# long-net repairs of the closing rounds once tried after the mend rounds, whose routes crowded the channel
+# mouths (record "Closing the production revision on its extracted wires").
 ECO_SETUP_ENV := FLOW_SDC=$(ECO_MEND_SDC) MEND_ELECTRICAL=0 MEND_SETUP_SIZE=1 MEND_KEEP="2250 950 2800 1300"
 $(eval $(call mend_stages,flow-eco-setup-revision,flow-eco-mend-again-revision,lra_eco_setup,eco/lra_eco_mend_again,eco/lra_eco_setup,\
 	$(ECO_MEND_SDC),$(ECO_SETUP_ENV)))
-
-# A sizing round after the setup round sizes each driver of a net over the slew limit in place, to the weakest
-# master of its function that brings the net under 0.95 ns, in the kept region too, and buffers nothing. It
-# sized 68 drivers; the route of their 155 nets and of 231 held nets beside them left 303 markers of the router
-# check, 120 of them in the kept region and 63 at the south mouths of the channels on either side of the
-# middle row's second macro, since a long net routed again takes the shortest way round the macros (record "Meeting the production revision's setup by
-# sizing"). No round follows it, and the flow does not take it.
-ECO_SIZE_ENV := FLOW_SDC=$(ECO_MEND_SDC) MEND_ELECTRICAL=1 MEND_SIZE_ONLY=1 MEND_WIRE_SLEW=1 MEND_KEEP="2250 950 2800 1300" \
-	MEND_KEEP_SIZE=1
-$(eval $(call mend_stages,flow-eco-size1-revision,flow-eco-setup-revision,lra_eco_size1,eco/lra_eco_setup,eco/lra_eco_size1,\
-	$(ECO_MEND_SDC),$(ECO_SIZE_ENV)))
 
 # A keep round after the setup round sizes drivers of nets over the slew limit only where the stronger master
 # fits the routed wires as they are, and routes nothing (flow/keep.tcl)
@@ -263,8 +215,9 @@ flow-eco-keep-revision: flow-eco-keep-revision-extract
 # Fill the production revision's route. ECO_FINAL_FROM names the round whose database it takes: the keep round
 # by default, which sized 11 drivers on their wires and routed nothing (462 slew pins at ss to 393 by sign-off);
 # setup takes the setup round, whose route of 4 nets left no marker of the router check; mend_again leaves both
-# out. The closing rounds close1 to close11 leave markers (16, 11 and 13 after rounds 8 to 10, shorts among them;
-# record "Closing the production revision on its extracted wires").
+# out. The closing rounds close1 to close11 and the sizing round size1 left markers of the router check and are
+# no longer built. The records hold them ("Closing the production revision on its extracted wires" and "Meeting
+# the production revision's setup by sizing").
 ECO_FINAL_FROM ?= keep
 flow-eco-revision: flow-eco-$(subst _,-,$(ECO_FINAL_FROM))-revision
 	@$(STAGE) lra_eco flow/final.tcl $(COMMON) $(KIT) $(ECO_OUT)/lra_eco_$(ECO_FINAL_FROM).odb -- \
@@ -399,38 +352,6 @@ check-floorplan-selftest: flow-chains
 # Run the flow and its checks as CI does, then the early sign-off on the placed database
 flow-ci: check-floorplan check-floorplan-selftest
 	signoff run signoff/lra.toml -D flow=$(FLOW_BUILD) --early $(FLOW_OUT)/placed.odb
-
-# Copy short report excerpts for the run records
-NOTES := $(FLOW_BUILD)/../flow-notes
-flow-notes: flow-detail
-	@mkdir -p $(NOTES)
-	@cat $(FLOW_OUT)/logs/*.usage > $(NOTES)/usage.txt
-	@grep -E '^ +[0-9]+ +[0-9.E+-]+ +sky130|cells$$|Chip area' $(FLOW_OUT)/synth_stat.txt | tail -3 > $(NOTES)/synth_area.txt
-	@for stage in place placed; do \
-		cp $(FLOW_OUT)/reports/$$stage.summary.txt $(NOTES)/; \
-		grep -A9 'Final congestion report' $(FLOW_OUT)/logs/$$([ $$stage = place ] && echo place || echo detail).log > $(NOTES)/$$stage.congestion.txt; \
-		sed -n '1,/slack/p' $(FLOW_OUT)/reports/$$stage.setup_slow.rpt > $(NOTES)/$$stage.worst_setup_slow.txt; \
-	done
-	@-cp $(FLOW_OUT)/reports/check_floorplan.txt $(NOTES)/ 2>/dev/null
-	@echo "flow: notes in $(NOTES)"
-
-# Copy the routed stages' excerpts for the run records
-flow-notes-routed: flow-handoff
-	@mkdir -p $(NOTES)
-	@cat $(FLOW_OUT)/logs/*.usage > $(NOTES)/usage.txt
-	@for stage in cts groute; do \
-		cp $(FLOW_OUT)/reports/$$stage.summary.txt $(NOTES)/; \
-		sed -n '1,/slack/p' $(FLOW_OUT)/reports/$$stage.setup_slow.rpt > $(NOTES)/$$stage.worst_setup_slow.txt; \
-		sed -n '1,/slack/p' $(FLOW_OUT)/reports/$$stage.hold_fast.rpt > $(NOTES)/$$stage.worst_hold_fast.txt; \
-	done
-	@cp $(FLOW_OUT)/reports/cts.skew.rpt $(NOTES)/cts.skew.txt
-	@grep -A9 'Final congestion report' $(FLOW_OUT)/logs/groute.log > $(NOTES)/groute.congestion.txt
-	@grep -E 'DRT-0199|Number of violations|Total wire length|Total number of vias|Elapsed' $(FLOW_OUT)/logs/droute.log | tail -20 > $(NOTES)/droute.txt
-	@for run in $(TIMING_RUNS); do cat $(FLOW_OUT)/reports/timing_$$run.summary.txt; done > $(NOTES)/routed.timing.txt
-	@for run in func_ss shift_ff; do sed -n '1,/slack/p' $(FLOW_OUT)/reports/timing_$$run.setup.rpt > $(NOTES)/routed.$$run.worst_setup.txt; \
-		sed -n '1,/slack/p' $(FLOW_OUT)/reports/timing_$$run.hold.rpt > $(NOTES)/routed.$$run.worst_hold.txt; done
-	@-cp $(FLOW_OUT)/routed.png $(NOTES)/ 2>/dev/null
-	@echo "flow: routed notes in $(NOTES)"
 
 # Rebuild both revisions to GDS and their views, sign both off whole, then run the project's own checks on both
 SIGNOFF_OUT ?= build/signoff
