@@ -12,6 +12,7 @@ help:
 	@echo "make flow-ci                   the flow and its checks as CI runs them"
 	@echo "make check-floorplan           hold the placed design to the floorplan targets"
 	@echo "make check-floorplan-selftest  show each floorplan check failing on a bad input"
+	@echo "make check-sdc-selftest        show the hand-off SDC check failing on unresolved constraints"
 	@echo "make bench                     build the bench and run every run"
 	@echo "make bench-eb-depth            every run with EB_DEPTH at 8 and at 24"
 	@echo "make model                     model-check the slot ownership protocol (outside CI)"

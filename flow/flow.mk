@@ -236,11 +236,15 @@ REV_LEF_lra_eco := $(FLOW_OUT)/views/lra_eco.lef
 REV_SDC_lra := constraints/lra_func.sdc constraints/lra_shift.sdc
 REV_SDC_lra_eco := constraints/lra_eco_func.sdc constraints/lra_eco_shift.sdc
 
-# Files handed off beside the SDC: what it sources, and the ECO script
-REV_FILES_lra := constraints/lra_clock.tcl constraints/lra_ports.tcl
-REV_FILES_lra_eco := $(REV_SDC_lra) $(REV_FILES_lra) eco/lra_eco.tcl flow/frozen.tcl flow/reroute.tcl flow/abutment.tcl flow/held_route.py \
+# Files that each revision's SDC sources, read by the stages that time it
+REV_SOURCED_lra := constraints/lra_clock.tcl constraints/lra_ports.tcl
+REV_SOURCED_lra_eco := $(REV_SDC_lra) $(REV_SOURCED_lra)
+rev_constraints = $(REV_SOURCED_$(1))
+
+# Files handed off beside the views: the ECO script with the flow scripts that its route and rounds run
+REV_FILES_lra :=
+REV_FILES_lra_eco := eco/lra_eco.tcl flow/frozen.tcl flow/reroute.tcl flow/abutment.tcl flow/held_route.py \
 	flow/held_merge.tcl flow/rc.tcl flow/mend.tcl flow/sizing.tcl flow/keep.tcl
-rev_constraints = $(filter constraints/%,$(REV_FILES_$(1)))
 
 # Rules that write each revision's database, DEF, netlist and GDS. Set one empty on the command line to hand
 # off the files as they stand, without rebuilding the stages ahead of them.
@@ -286,23 +290,33 @@ $(addprefix flow-timing-,$(TIMING_RUNS)): flow-timing-%: flow-views
 		VIEW_LIB=$(VIEW_LIB_$(lastword $(subst _, ,$*))) $(OPENROAD) flow/mode_timing.tcl
 flow-timing: $(addprefix flow-timing-,$(TIMING_RUNS))
 
+# Resolve each handed-off SDC on the revision's netlist and every corner's parasitics into plain SDC, which
+# sources nothing, so that the parent reads it as it is. The port budgets keep the reference register that
+# the SDC picks on the built tree.
+RESOLVED := $(FLOW_OUT)/sdc
+resolve_sdc = $(STAGE) sdc_$(basename $(notdir $(2))) flow/resolve_sdc.tcl $(VIEW_INPUTS) $(REV_DB_$(1)).v $(2) $(call rev_constraints,$(1)) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEW_LIB_$(corner)) $(FLOW_OUT)/views/$(1)_$(corner).spef) -- \
+	env RESOLVE_SDC=$(2) RESOLVE_OUT=$(RESOLVED)/$(notdir $(2)) RESOLVE_NETLIST=$(REV_DB_$(1)).v RESOLVE_CORNERS="$(VIEW_CORNERS)" \
+	$(foreach corner,$(VIEW_CORNERS),RESOLVE_LIB_$(corner)=$(VIEW_LIB_$(corner)) RESOLVE_SPEF_$(corner)=$(FLOW_OUT)/views/$(1)_$(corner).spef) \
+	$(OPENROAD) flow/resolve_sdc.tcl
+resolve_sdcs = $(foreach sdc,$(REV_SDC_$(1)),$(call resolve_sdc,$(1),$(sdc)) && ) true
+
 # Collect one revision's hand-off views in a folder of its own: GDS, LEF abstract, netlist, Liberty and SPEF
-# of each corner, and the SDC of each mode with the files that it sources. The folder is emptied first, so
-# that no file of an earlier build is handed off.
+# of each corner, and the resolved SDC of each mode, which must source nothing and name no variable or
+# installed path. The folder is emptied first, so that no file of an earlier build is handed off.
 HANDOFF := $(FLOW_OUT)/handoff
 handoff_views = $(addprefix $(REV_DB_$(1)).,gds v) $(REV_LEF_$(1)) \
 	$(foreach corner,$(VIEW_CORNERS),$(FLOW_OUT)/views/$(1)_$(corner).lib $(FLOW_OUT)/views/$(1)_$(corner).spef)
-handoff = for file in $(call handoff_views,$(1)) $(REV_SDC_$(1)) $(REV_FILES_$(1)); do \
+rev_resolved = $(addprefix $(RESOLVED)/,$(notdir $(REV_SDC_$(1))))
+handoff = for file in $(call handoff_views,$(1)) $(call rev_resolved,$(1)) $(REV_FILES_$(1)); do \
 		[ -f $$file ] || { echo "flow: hand-off of $(1) needs $$file, which is missing" >&2; exit 1; }; \
 	done; \
 	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1) && \
 	cp $(REV_DB_$(1)).gds $(HANDOFF)/$(1)/$(1).gds && \
 	cp $(REV_DB_$(1)).v $(HANDOFF)/$(1)/$(1).v && \
 	cp $(REV_LEF_$(1)) $(HANDOFF)/$(1)/$(1).lef && \
-	cp $(filter %.lib %.spef,$(call handoff_views,$(1))) $(REV_SDC_$(1)) $(REV_FILES_$(1)) $(HANDOFF)/$(1)/ && \
-	for file in $$(sed -n 's/.*info script\]\] \([^]]*\)\].*/\1/p' $(addprefix $(HANDOFF)/$(1)/,$(notdir $(REV_SDC_$(1)) $(call rev_constraints,$(1))))); do \
-		[ -f $(HANDOFF)/$(1)/$$file ] || { echo "flow: hand-off of $(1) lacks $$file, which its constraints source" >&2; exit 1; }; \
-	done && \
+	cp $(filter %.lib %.spef,$(call handoff_views,$(1))) $(call rev_resolved,$(1)) $(REV_FILES_$(1)) $(HANDOFF)/$(1)/ && \
+	sh flow/check_sdc.sh $(HANDOFF)/$(1)/*.sdc && \
 	ls $(HANDOFF)/$(1) | sed 's|^|flow: hand-off $(1)/|'
 
 # Hold a revision's handed-off abstract to its GDS and DEF, e.g. make check-abstract REVISION=lra_eco
@@ -313,10 +327,12 @@ known_revision = $(if $(filter $(REVISION),$(REVISIONS)),,echo "flow: REVISION m
 
 .PHONY: flow-handoff-eco check-abstract check-abstract-selftest
 flow-handoff: $(REV_AFTER_lra) flow-views flow-timing
+	@$(call resolve_sdcs,lra)
 	@$(call handoff,lra)
 	@$(call abstract_check,lra)
 
 flow-handoff-eco: $(REV_AFTER_lra_eco) flow-views-eco flow-abstract-eco
+	@$(call resolve_sdcs,lra_eco)
 	@$(call handoff,lra_eco)
 	@$(call abstract_check,lra_eco)
 
@@ -325,6 +341,11 @@ check-abstract:
 
 check-abstract-selftest:
 	@$(known_revision) $(call abstract_check,$(REVISION)) --selftest $(FLOW_BUILD)/selftest/abstract_$(REVISION)
+
+# Show the hand-off SDC check failing on the constraints as the stages read them and on each fault alone
+.PHONY: check-sdc-selftest
+check-sdc-selftest:
+	@sh flow/check_sdc_selftest.sh $(FLOW_BUILD)/selftest/sdc $(REV_SDC_lra) $(REV_SDC_lra_eco)
 
 # Show the stage stamp skipping a new SPEF date and running on a real change or stopping on a missing input
 .PHONY: flow-stage-selftest
