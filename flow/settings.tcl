@@ -18,6 +18,10 @@ set route_tile 6.9
 # R0 puts din0 on the south face and dout1 on the north face; MX swaps them.
 set macro_rows {{6 7 8 9} {3 4 5} {0 1 2}}
 set macro_row_orients {R0 MX R0}
+# Farthest a lane read register may lie from its dout1 pin, centre to centre, for the half-cycle read (um)
+set read_register_reach 60.0
+# Farthest a port register may lie from its pin, within the port budgets' 100 um of wire (um)
+set port_register_reach 100.0
 
 # Pins
 set signal_layers {met1 met4}

@@ -323,5 +323,128 @@ for {set chain 1} {$chain < $scan_chains} {incr chain} {
 }
 verdict chain_order $ok "chain centres west to east at [lmap x $centres {format %.0f $x}] um"
 
+# Recognise buffers and flops by their pins
+proc is_buffer {inst} {
+    set pins {}
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} { lappend pins [$mterm getName] }
+    }
+    return [expr {[lsort $pins] eq {A X}}]
+}
+proc is_flop {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm D] ne "NULL"}]
+}
+
+# Find the flops whose D a net reaches, directly or through buffers
+proc flops_fed {net} {
+    set found {}
+    if {$net eq "NULL"} { return $found }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "D" && [is_flop $inst]} {
+            lappend found $inst
+        } elseif {[is_buffer $inst]} {
+            lappend found {*}[flops_fed [[$inst findITerm X] getNet]]
+        }
+    }
+    return $found
+}
+
+# Find the flop that drives a net, directly or through buffers
+proc flop_driving {net} {
+    if {$net eq "NULL"} { return {} }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_flop $inst]} { return [list $inst] }
+        if {[is_buffer $inst]} { return [flop_driving [[$inst findITerm A] getNet]] }
+        return {}
+    }
+    return {}
+}
+
+# Measure one group against its reach and print its line
+proc register_group {group kind reach pairs} {
+    global register_misses
+    set count 0
+    set beyond 0
+    set unregistered 0
+    set farthest -1.0
+    set worst ""
+    foreach {pin_name centre registers} $pairs {
+        if {![llength $registers]} { incr unregistered }
+        foreach inst $registers {
+            set box [$inst getBBox]
+            set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - [lindex $centre 0]) + abs(([$box yMin] + [$box yMax]) / 2 - [lindex $centre 1])}]]
+            incr count
+            if {$distance > $reach} { incr beyond }
+            if {$distance > $farthest} {
+                set farthest $distance
+                set worst "[string map {\\ {}} [$inst getName]] at $pin_name"
+            }
+        }
+    }
+    set detail [format "%d %s for %d pins, %d beyond %.1f um" $count $kind [expr {[llength $pairs] / 3}] $beyond $reach]
+    if {$count} { append detail [format ", farthest %.1f um (%s)" $farthest $worst] }
+    if {$unregistered} { append detail ", $unregistered pins without a register" }
+    puts "check_floorplan: register_reach $group: $detail"
+    if {!$count || $beyond || $unregistered} { lappend register_misses $group }
+}
+
+# Check that each bank's read registers stand in front of its dout1 pins
+set register_misses {}
+set groups 0
+set bank_macros {}
+foreach inst $srams {
+    if {[regexp {g_link\\\[([0-9]+)\\\]} [$inst getName] -> bank]} { dict lappend bank_macros $bank $inst }
+}
+foreach bank [lsort -integer [concat {*}$macro_rows]] {
+    set pairs {}
+    set macros [expr {[dict exists $bank_macros $bank] ? [dict get $bank_macros $bank] : {}}]
+    foreach iterm [concat {*}[lmap inst $macros {$inst getITerms}]] {
+        set name [[$iterm getMTerm] getName]
+        if {![string match {dout1\[*\]} $name]} continue
+        set box [$iterm getBBox]
+        lappend pairs $name [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] [flops_fed [$iterm getNet]]
+    }
+    register_group "bank $bank" "read registers" $read_register_reach $pairs
+    incr groups
+}
+
+# Check that the port registers stand next to their pins.
+# The clock and scan ports are left out, because scan_out is timed at the 20 MHz shift clock and leaves the last
+# flop of its chain wherever that lies.
+set port_pairs {}
+foreach bterm [$placed getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || $name eq "clk" || [string match scan_* $name]} continue
+    if {[regexp {^link_data\[([0-9]+)\]$} $name -> bit]} {
+        set group "link [expr {$bit / 32}]"
+    } elseif {[regexp {^link_(?:valid|first)\[([0-9]+)\]$} $name -> link]} {
+        set group "link $link"
+    } elseif {[string match {out_data\[*\]} $name]} {
+        set group out_data
+    } else {
+        set group "other ports"
+    }
+    set registers [expr {[$bterm getIoType] eq "INPUT" ? [flops_fed [$bterm getNet]] : [flop_driving [$bterm getNet]]}]
+    dict lappend port_pairs $group $name [lrange $pin($name) 0 1] $registers
+}
+for {set link 0} {$link < 10} {incr link} {
+    set group "link $link"
+    register_group $group "input registers" $port_register_reach [expr {[dict exists $port_pairs $group] ? [dict get $port_pairs $group] : {}}]
+    incr groups
+}
+foreach group {out_data {other ports}} {
+    register_group $group "port registers" $port_register_reach [expr {[dict exists $port_pairs $group] ? [dict get $port_pairs $group] : {}}]
+    incr groups
+}
+set detail [format "%d of %d groups hold every register within reach (read %.1f um, port %.1f um)" \
+    [expr {$groups - [llength $register_misses]}] $groups $read_register_reach $port_register_reach]
+if {[llength $register_misses]} { append detail ", missed by [join $register_misses {, }]" }
+verdict register_reach [expr {$groups && ![llength $register_misses]}] $detail
+
 puts "check_floorplan: $failures failed"
 if {$failures} { exit 1 }
