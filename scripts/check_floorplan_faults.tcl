@@ -174,3 +174,99 @@ foreach port {scan_in scan_out} {
     $last connect $first_net
 }
 odb::write_db $db $faults/chain_order.odb
+
+# Recognise buffers and flops by their pins
+proc is_buffer {inst} {
+    set pins {}
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} { lappend pins [$mterm getName] }
+    }
+    return [expr {[lsort $pins] eq {A X}}]
+}
+proc is_flop {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm D] ne "NULL"}]
+}
+
+# Find the flops that a net feeds or that drive it, directly or through buffers
+proc flops_fed {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "D" && [is_flop $inst]} {
+            lappend found $inst
+        } elseif {[is_buffer $inst]} {
+            lappend found {*}[flops_fed [[$inst findITerm X] getNet]]
+        }
+    }
+    return $found
+}
+proc flop_driving {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_flop $inst]} { return [list $inst] }
+        if {[is_buffer $inst]} { return [flop_driving [[$inst findITerm A] getNet]] }
+        return {}
+    }
+    return {}
+}
+
+# Put an instance's centre on a point
+proc centre_at {inst x y} {
+    set box [$inst getBBox]
+    $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+}
+
+proc port_registers {block name} {
+    set bterm [$block findBTerm $name]
+    return [expr {[$bterm getIoType] eq "INPUT" ? [flops_fed [$bterm getNet]] : [flop_driving [$bterm getNet]]}]
+}
+
+# Bring every read and port register next to its pin, so that the reach check has a passing input.
+# The real database can fail that check, which would hide whether the fault below is caught.
+set db [fresh]
+set block [[$db getChip] getBlock]
+set die [$block getDieArea]
+foreach inst [srams $block] {
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![string match {dout1\[*\]} [[$iterm getMTerm] getName]]} continue
+        set pin [$iterm getBBox]
+        set y [expr {[$pin yMax] == [$box yMax] ? [$box yMax] + 20000 : [$box yMin] - 20000}]
+        foreach register [flops_fed [$iterm getNet]] { centre_at $register [expr {([$pin xMin] + [$pin xMax]) / 2}] $y }
+    }
+}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || $name eq "clk" || [string match scan_* $name]} continue
+    lassign [pin_centre $block $name] x y
+    set edges [list [expr {$x - [$die xMin]}] 30000 0 [expr {[$die xMax] - $x}] -30000 0 \
+        [expr {$y - [$die yMin]}] 0 30000 [expr {[$die yMax] - $y}] 0 -30000]
+    lassign [lindex [lsort -integer -index 0 [lmap {gap dx dy} $edges {list $gap $dx $dy}]] 0] gap dx dy
+    foreach register [port_registers $block $name] { centre_at $register [expr {$x + $dx}] [expr {$y + $dy}] }
+}
+odb::write_db $db $faults/register_reach_base.odb
+
+# Move bank 0's first read register and link 1's register of link_data[40] 300 um toward the die centre
+set inst [lindex [srams $block] 0]
+set register [lindex [flops_fed [[$inst findITerm "dout1\[0\]"] getNet]] 0]
+set box [$register getBBox]
+set step [expr {[$box xMin] < [$die xMax] / 2 ? 300000 : -300000}]
+$register setLocation [expr {[$box xMin] + $step}] [$box yMin]
+set register [lindex [port_registers $block "link_data\[40\]"] 0]
+set box [$register getBBox]
+$register setLocation [expr {[$box xMin] + 300000}] [$box yMin]
+odb::write_db $db $faults/register_reach_moved_registers.odb
+
+# Disconnect bank 3's read registers from their D nets, so that the bank has none
+set db [odb::dbDatabase_create]
+odb::read_db $db $faults/register_reach_base.odb
+set block [[$db getChip] getBlock]
+set inst [lindex [srams $block] 3]
+foreach iterm [$inst getITerms] {
+    if {![string match {dout1\[*\]} [[$iterm getMTerm] getName]]} continue
+    foreach register [flops_fed [$iterm getNet]] { [$register findITerm D] disconnect }
+}
+odb::write_db $db $faults/register_reach_empty_bank.odb
