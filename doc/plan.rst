@@ -444,6 +444,15 @@ placement is not fenced, because fences for each unit stopped the global placer 
 so these regions state the intent. In the placed runs of the earlier floorplan the receivers spread from the
 west strip as far as the first macros.
 
+The registers at the macro and port pins are held closer than their regions. Each lane read register must lie
+within 60 um of its bank's ``dout1`` pin, because the read path has only half a cycle from the falling edge of
+``clk1`` and its budget counts no more than the wire at the pins (section Budgets). Each input register and
+output register must lie within 100 um of its port pin, which is the wire that the port budgets allow. Both
+reaches are measured from the register's centre to the pin's centre in x plus y and are set in the flow
+settings (``read_register_reach``, ``port_register_reach``). The floorplan check (``make check-floorplan``)
+finds these registers by their connections and reports each bank, each link, the ``out_data`` bits and the
+other ports as one group. It fails when a register lies beyond its reach or a group has no register.
+
 Channel widths
 ~~~~~~~~~~~~~~
 
