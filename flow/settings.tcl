@@ -43,6 +43,13 @@ set tap_distance 14
 
 # Placement
 set place_density 0.40
+# Registers of the ports and the SRAM read registers are placed this far inside the core edge or the halo
+# before global placement.
+set anchor_offset 1.0
+# Largest share of the sites that global placement may fill east of the middle macro row, in percent
+set spread_density 60.0
+# and in the gaps between the middle row's macros
+set gap_density 30.0
 # Place without timing, because repair inside timing-driven placement stalled for over 15 minutes at 50,000 cells.
 set place_timing_driven 1
 # Spread cells where the placer's route estimate is crowded, since the lanes' outputs and the framer's inputs
