@@ -24,6 +24,8 @@ help:
 	@echo "make signoff                   both revisions rebuilt, signed off and checked"
 	@echo "make own-checks                the project's own checks on the final layout"
 	@echo "make own-eco-count             the ECO revision's change count against the base"
+	@echo "make reading READING_SLEW=RPT  the slew-miss and route-usage report of a routed build"
+	@echo "make reading-usage             the stored global-route usage of READING_DB by area"
 	@echo "make ci                        the checks of every landing"
 
 include flow/flow.mk
@@ -31,6 +33,7 @@ include tb/bench.mk
 include model/protocol/model.mk
 include scripts/own.mk
 include scripts/own_eco.mk
+include scripts/reading.mk
 
 # Unit tests of the reference model
 model-test:
