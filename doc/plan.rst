@@ -439,10 +439,16 @@ address from the east strip to both long faces of every bank, because the macro'
 both. Only the south margin lies beyond the narrow part of the east strip, and the release notice, the sets and
 the cancels of its four writers pass through that part or through the gaps of the south row.
 
-The channels are meant for their writers and lanes, and the placer must not fill them with other logic. The
-placement is not fenced, because fences for each unit stopped the global placer (run record "Placement runs"),
-so these regions state the intent. In the placed runs of the earlier floorplan the receivers spread from the
-west strip as far as the first macros.
+The channels are meant for their writers and lanes, and the placer must not fill them with other logic.
+Fences for each unit stopped the global placer (run record "Placement runs"), so the placement stage steers it
+in two ways instead. Before global placement, every register that a port or a bank's ``dout1`` pin feeds, and
+every register that drives a port, directly or through one buffer, is placed 1 um inside the core edge or the
+macro halo in front of its pin and held there. Global placement places the rest around them, and the registers
+are freed again for legalization. Two partial blockages, which are removed once global placement ends, thin
+out the places where earlier placements packed the most logic: the east strip beside the middle row with half
+of each channel on either side, where global placement may fill at most 60% of the sites, and the gaps between
+the middle row's macros, where it may fill 30%. The lane logic, the position map and the framer still sit in
+the east strip, and the receivers spread from the west strip over the west halves of both channels.
 
 The registers at the macro and port pins are held closer than their regions. Each lane read register must lie
 within 60 um of its bank's ``dout1`` pin, because the read path has only half a cycle from the falling edge of

@@ -1,0 +1,109 @@
+Registers at their pins
+=======================
+
+Release 1.0 signs off ``lra`` and misses the production revision's 1.0 ns transition limit on 393 pins at ss
+(record "Release 1.0"). This record reads where those pins come from on the release build and follows the
+placement changes that the reading points to up to global routing.
+
+Reading the release build
+-------------------------
+
+``make reading`` (``scripts/reading``) ran on the release build's ``flow/lra`` folder and the release sign-off's
+slew report of ``lra_eco`` at ss (the scripts of commit 63ccce1), with no flow stage run. The 393 pins sit on 64 nets, and
+172 of them are antenna diodes. 37 nets are routed over 500 um, and they carry 287 of the pins.
+
+====================================================  =====  ====  ==================  ================
+Class (units that the net's buffer chain joins)       Nets   Pins  Longest route (um)  Worst slew (ns)
+====================================================  =====  ====  ==================  ================
+one link's receiver to itself                         16     113   1,756               1.340
+``link_data`` ports to their receivers                5      59    1,412               1.086
+framer registers to ``out_data`` ports                3      28    819                 1.124
+release, writers and scoreboard across the middle row 5      43    1,664               1.262
+other classes                                         35     150   1,997               1.308
+====================================================  =====  ====  ==================  ================
+
+Link 5's three worst nets join receiver cells that the placer put inside both gaps of the middle row, 750 um
+apart. They leave the gaps by their north mouths and are routed 1.6 to 1.8 mm for 0.76 mm of half-perimeter.
+12 nets (80 pins) pass a gap of the middle row, with 15,687 um of route for 7,943 um of half-perimeter. The
+ECO's route of every signal net adds about 3% to these nets; most of the detour is already in the base's
+detailed route. Only 9 nets (45 pins, 2,768 um) lie in the box east of the middle row.
+
+The registers stand far from the pins that they serve, against the plan's regions:
+
+===============================  ==================================  ================================
+Registers                        Median distance to the pin (um)     Buffers on the path
+===============================  ==================================  ================================
+read registers of banks 0 to 9   335 (bank 9) to 1,535 (bank 3)      2 to 17
+input registers of links 0 to 9  25 (link 3) to 1,457 (link 0)       1 or 2
+``out_data`` registers           493 (125 to 1,250)                  2 or 3
+===============================  ==================================  ================================
+
+The stored global-route usage of the release build's ``groute.odb`` (``make reading-usage``, usage over
+capacity with blockages counted, and the tiles at or over capacity) shows where routing is short:
+
+=========================================  ===============  ===============  ==============  ==============
+Area                                       met1             met2             met3            met4
+=========================================  ===============  ===============  ==============  ==============
+east strip beside the middle row           87.2% (1,627)    72.2% (732)      46.6% (91)      46.2% (226)
+south mouths of the middle row's gaps      84.4% (34)       91.9% (52)       63.9% (36)      86.1% (55)
+north mouths of the middle row's gaps      81.5% (23)       88.9% (47)       53.5% (8)       73.4% (35)
+=========================================  ===============  ===============  ==============  ==============
+
+Placement trials
+----------------
+
+Four trials ran ``make flow-groute`` from synthesis in scratch clones, at eight threads, each with one more
+change to ``flow/place.tcl``:
+
+- A places every register that a port or a ``dout1`` pin feeds, or that drives a port, directly or through one
+  buffer, 1 um inside the core edge or the halo in front of its pin, and holds it there during global
+  placement (``FIRM``), then frees it for legalization. 667 port registers and 320 read registers are placed
+  so. Fences per unit had stopped the global placer (record "Placement runs"); held registers do not.
+- B is A without the output registers.
+- C adds to A a partial blockage over the east strip beside the middle row and half of each channel beside it,
+  in which global placement may fill 60% of the sites. It is removed before legalization.
+- D adds to C a partial blockage of 30% in each gap of the middle row, removed in the same way.
+
+==========================  ==========  ==========  ==========  ==========  ==========
+Figure                      release 1.0 A           B           C           D
+==========================  ==========  ==========  ==========  ==========  ==========
+Setup after placement (ns)  +0.023      +0.098      +0.019      -0.344      +0.101
+Overflow estimate, placed   3,122       5,672       5,004       5,187       4,323
+Global-route overflow       0           182         0           19          0
+Wire length, global (mm)    6,016       6,688       6,329       6,826       6,482
+Setup at global route (ns)  +0.020      -0.780      +0.082      +0.050      -0.243
+Hold at global route (ns)   +0.005      -0.025      -0.092      -0.006      -0.128
+Cell area, global (um2)     606,244     607,543     596,900     608,200     602,524
+==========================  ==========  ==========  ==========  ==========  ==========
+
+The overflow estimate is the three-round global route after detailed placement; the global-route figures are
+the groute stage's after its repair. Hold at global route is repaired again after the detailed route.
+Each register lies within 21 um of its pin in A, C and D (the floorplan check's ``register_reach``: 60 um for
+a read register, 100 um for a port register); in B the output registers stay up to 1,438 um away.
+
+Stored global-route usage after the trials, in the same terms as above:
+
+=========================================  ===============  ===============  ==============  ==============
+Area (trial)                               met1             met2             met3            met4
+=========================================  ===============  ===============  ==============  ==============
+east strip beside the middle row (B)       87.8% (1,778)    71.8% (737)      48.7% (118)     45.9% (352)
+east strip beside the middle row (C)       83.4% (872)      71.4% (625)      34.6% (28)      49.8% (296)
+east strip beside the middle row (D)       83.6% (975)      71.2% (614)      35.3% (77)      44.4% (124)
+south mouths of the middle row's gaps (D)  79.0% (24)       94.2% (71)       45.6% (4)       82.8% (53)
+north mouths of the middle row's gaps (D)  80.5% (17)       90.6% (50)       51.7% (7)       83.1% (54)
+=========================================  ===============  ===============  ==============  ==============
+
+D is the flow at commit 537494a. Its full tiles beside the middle row fall from 1,627 to 975 on met1 and from
+226 to 124 on met4, and the gaps of the middle row hold almost no cells. The mouths of the gaps are as full as
+before on met2 and met4: the wires between the two channels still pass there, from the writers of banks 0 to 5
+in the write channel to the scoreboard in the read channel and from the release to the receivers. Setup at
+global route is -0.243 ns on one path from the release's counter to link 5's receiver (a 2 mm buffered wire
+and eleven gates) and -0.099 ns on a second into link 6's receiver, which the repair at global route left.
+A build of commit 537494a from synthesis gave the same figures as D.
+
+What was not run
+----------------
+
+- No trial was taken past global routing; the build of 537494a goes on from there (below, when it ends).
+- The trials' placements differ in more than the change that each adds, since global placement starts again
+  each time, so a single figure such as setup at global route does not rank them by itself.
