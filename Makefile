@@ -44,6 +44,6 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
 # Checks of every landing, in order, with a count of passed and failed steps
-CI_STEPS := model-test bench-cases-check signoff-function flow-ci
+CI_STEPS := model-test bench-cases-check signoff-function flow-stage-selftest check-sdc-selftest flow-ci
 ci:
 	CI_STEPS="$(CI_STEPS)" scripts/ci_steps.sh
