@@ -42,11 +42,11 @@ foreach {name master} $trunk_masters {
     replace_cell [get_cells $name] sky130_fd_sc_hd__$master
 }
 
-# Repair slew, setup and hold on the extracted wires, and place the new cells. Slew keeps the placement's
-# margin (1.0 ns), and hold 70 ps, which covers the production revision's 20 ps of added uncertainty and the
-# 27 ps by which sign-off read fast-corner hold worse than the flow on the closing route. Every signal net is
-# routed again afterwards, so the size of the change costs no routing time.
-set eco_slew_margin $slew_margin
+# Repair slew, setup and hold on the extracted wires, and place the new cells. Slew is repaired 5% under the
+# production revision's 1.0 ns, for the nets that the route of the changes lengthens, and hold with 70 ps,
+# which covers the production revision's 20 ps of added uncertainty and the 27 ps by which sign-off read
+# fast-corner hold worse than the flow on the closing route.
+set eco_slew_margin $::env(ECO_SLEW_MARGIN)
 set eco_setup_margin 0.05
 set eco_hold_margin 0.07
 global_route -start_incremental

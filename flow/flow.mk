@@ -93,17 +93,19 @@ flow-extract: flow-droute
 	@$(STAGE) extract flow/extract.tcl $(COMMON) $(KIT) $(RCX).max.calibre $(RCX).min.calibre $(FLOW_OUT)/droute.odb -- \
 		env RCX_MAX=$(RCX).max.calibre RCX_MIN=$(RCX).min.calibre $(OPENROAD) flow/extract.tcl
 
-# Repair the last slew, setup, hold and antenna faults on the extracted wires, and place the new cells
+# Repair the last slew, setup, hold and antenna faults on the extracted wires, and place the new cells. On the
+# extracted wires slew is repaired 5% under the production revision's 1.0 ns, 37% under the base's 1.5 ns.
+PRODUCTION_SLEW_MARGIN := 37
 flow-eco-repair: flow-extract
 	@$(STAGE) eco_repair flow/eco.tcl flow/clocked.tcl flow/reroute.tcl flow/abutment.tcl $(COMMON) $(KIT) $(TIMING) \
 		$(FLOW_OUT)/droute.odb $(FLOW_OUT)/droute_slow.spef $(FLOW_OUT)/droute_fast.spef $(FLOW_OUT)/reports/droute.drc.rpt -- \
-		$(OPENROAD) flow/eco.tcl
+		env ECO_SLEW_MARGIN=$(PRODUCTION_SLEW_MARGIN) $(OPENROAD) flow/eco.tcl
 
 # Route the changed nets in a session that holds the other nets' wires as fixed shapes, and read the result back
-# into a database. The clock nets stay held unless their pins changed. lra routes every other signal net again,
-# because on the closing route a held route of 797 nets stood at about 270 markers east of the middle macro row
-# after 16 rounds (record "Routing on a routed database"). lra_eco does the same, since its held route of the
-# nets near its changes stood at 1,435 markers after one pass and 2,847 in the second (record "Release run").
+# into a database. The clock nets stay held unless their pins changed. Each later pass also routes the held nets
+# within 3 um of the last pass's markers. Before the registers were placed at their pins and the box east of the
+# middle macro row was thinned out, such a route stood at about 270 markers there after 16 rounds, so both
+# revisions routed every signal net again (record "Routing on a routed database").
 HELD_ROUNDS ?= 20
 HELD_THREADS ?= 12
 HELD := flow/held_route.py flow/held_merge.tcl flow/settings.tcl $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
@@ -112,7 +114,7 @@ held_route = env HELD_DEF=$(1).def HELD_NETS=$(1).nets HELD_CELLS=$(1).cells HEL
 	HELD_THREADS=$(HELD_THREADS) HELD_ANTENNA_ROUNDS=$(or $(6),1) sh -c 'python3 flow/held_route.py && $(OPENROAD) flow/held_merge.tcl'
 flow-eco: flow-eco-repair
 	@$(STAGE) eco $(HELD) $(addprefix $(FLOW_OUT)/eco_placed.,def nets cells) -- \
-		$(call held_route,$(FLOW_OUT)/eco_placed,$(FLOW_OUT)/eco,$(FLOW_OUT)/reports/eco.drc.rpt,all,4)
+		$(call held_route,$(FLOW_OUT)/eco_placed,$(FLOW_OUT)/eco,$(FLOW_OUT)/reports/eco.drc.rpt,changed,4)
 
 # Resize the drivers that the post-route repair sized without wires, and route their nets around the held wires
 # in one pass: a second pass, with the nets near the first one's 43 markers freed, stood at 211 after ten rounds.
@@ -145,8 +147,10 @@ endef
 
 # Mend the resized route twice: on the resize run the first round left 4 of 26 markers and no antenna fault,
 # and the second, on those markers' 7 nets, left none that sign-off counts (record "Mending the routed database")
-$(eval $(call mend_stages,flow-mend,flow-resize,mend,resize,mend))
-$(eval $(call mend_stages,flow-mend-again,flow-mend,mend_again,mend,mend_again))
+# Both repair slew toward the production revision's limit, and size up the drivers of nets that stay over it.
+BASE_MEND_ENV := MEND_MARGIN=$(PRODUCTION_SLEW_MARGIN) MEND_WIRE_SLEW=1
+$(eval $(call mend_stages,flow-mend,flow-resize,mend,resize,mend,,$(BASE_MEND_ENV)))
+$(eval $(call mend_stages,flow-mend-again,flow-mend,mend_again,mend,mend_again,,$(BASE_MEND_ENV)))
 
 # Fill the repaired route
 FINAL_FROM ?= mend_again
@@ -179,7 +183,7 @@ flow-eco-repair-revision: flow-views
 
 flow-eco-route-revision: flow-eco-repair-revision
 	@$(STAGE) lra_eco_route $(HELD) $(addprefix $(ECO_OUT)/lra_eco_placed.,def nets cells) -- \
-		$(call held_route,$(ECO_OUT)/lra_eco_placed,$(ECO_OUT)/lra_eco_routed,$(FLOW_OUT)/reports/lra_eco.drc.rpt,all,1)
+		$(call held_route,$(ECO_OUT)/lra_eco_placed,$(ECO_OUT)/lra_eco_routed,$(FLOW_OUT)/reports/lra_eco.drc.rpt,changed,4)
 
 # Mend the ECO's markers and antenna faults twice, as the base's mend stages do. Its slew repair stays off: on
 # the resize run's ECO it changed 89 cells in the congested region east of the middle macro row, and the route

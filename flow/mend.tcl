@@ -105,7 +105,8 @@ if {$electrical} {
     # MEND_KEEP_SIZE below does in the kept region: a repair that buffers changes a net's pins, and the route
     # of a changed long net around the held wires takes the shortest way, which crowded the mouths of the
     # channels between the middle row's macros in the closing rounds.
-    set mend_margin 5
+    # MEND_MARGIN sets another margin under the constraints' limits, in percent.
+    set mend_margin [expr {[info exists ::env(MEND_MARGIN)] ? $::env(MEND_MARGIN) : 5}]
     set dbu [$block getDbUnitsPerMicron]
     set size_only [expr {[info exists ::env(MEND_SIZE_ONLY)] ? $::env(MEND_SIZE_ONLY) : 0}]
     if {!$size_only} {
