@@ -132,7 +132,7 @@ register and the wire to its pin. The port budgets are part of the specification
 
 The block's share is the period less the outside delay and the 0.37 ns setup uncertainty. The budgets count from
 the mean clock arrival at the block's registers. The SDC takes each port delay against the register clock pin
-nearest that mean (``at_mean_arrival`` from the sign-off command's ``sdc.tcl``). You must therefore clock the
+nearest that mean, which the handed-off SDC names by its pin with ``-reference_pin``. You must therefore clock the
 neighbors' port registers so that their clock arrives when the block's registers see theirs, which is the
 block's mean insertion delay after the edge at the ``clk`` pin, at ss and at ff. The neighbors' budgets assume that
 this insertion delay is at most 3.5 ns at ss. The sign-off holds every port register within 300 ps of the mean,
@@ -200,8 +200,9 @@ Hand-off views
 ``make flow-handoff`` builds ``lra`` to GDS, writes its views and collects them in
 ``build/flow/lra/handoff/lra``. ``make flow-handoff-eco`` does the same for ``lra_eco`` in
 ``build/flow/lra/handoff/lra_eco``, from the database that the ECO script writes in ``build/flow/lra/eco``. Each
-target first checks that every file is present, and that every file that an SDC sources is in the folder too,
-and stops otherwise. It then holds the handed-off abstract to the GDS and the DEF (``make check-abstract``).
+target first writes each mode's SDC with every value resolved and nothing sourced, checks that every file is
+present and that no handed-off SDC sources a file, names a variable or an installed path, and stops otherwise.
+It then holds the handed-off abstract to the GDS and the DEF (``make check-abstract``).
 
 .. list-table::
    :header-rows: 1
@@ -232,8 +233,8 @@ and stops otherwise. It then holds the handed-off abstract to the GDS and the DE
      - maximum, nominal and minimum RC, with the cells of the same corner
      - any
    * - constraints
-     - ``lra_func.sdc`` and ``lra_shift.sdc`` with ``lra_clock.tcl`` and ``lra_ports.tcl``, and for ``lra_eco``
-       also ``lra_eco_func.sdc`` and ``lra_eco_shift.sdc``, which source them
+     - ``lra_func.sdc`` and ``lra_shift.sdc`` (``lra_eco_func.sdc`` and ``lra_eco_shift.sdc`` for ``lra_eco``),
+       written by OpenSTA from the revision's netlist and parasitics
      - any
      - one file a mode
    * - ECO script
@@ -247,8 +248,9 @@ and stops otherwise. It then holds the handed-off abstract to the GDS and the DE
 own corner, because a session with several corners loaded mixes their delays in the model. It is written from a
 copy of the ``func`` constraints without port drivers and loads, because the parent supplies its own, and with
 the built clock tree propagated, so its arcs count from the ``clk`` pin. The SDC files in the folder keep the
-drivers and loads with which the block was signed off. They also source the sign-off command's ``sdc.tcl``
-(``/opt/signoff/sdc.tcl``) for the mean-arrival reference, which the folder does not hold. There is no timing
+drivers and loads with which the block was signed off, and each names the one register clock pin that it takes
+as the mean-arrival reference over the three corners; a session of one corner alone may pick another pin, which
+moves a port path's slack by a few picoseconds (under 6 ps on release 1.0). There is no timing
 model for ``shift``. To time scan shift in the parent you read the netlist with its parasitics and
 ``lra_shift.sdc``.
 
@@ -368,4 +370,5 @@ the block's user:
 - The sign-off adds 8 mW a macro on top of the SRAM view's own power, so the power figure counts each macro at
   about 12.5 mW; logic and clock take about 115 mW against the plan's 40 mW.
 - The chain order file is not part of the hand-off folders. You take it from the flow's output folder.
-- The SDC files depend on the sign-off command's ``sdc.tcl``, which is not handed off.
+- The handed-off SDC uses OpenSTA's ``-reference_pin`` on its port delays, which is not in standard SDC, and
+  names the SRAM's run-time timing view in its derate.
