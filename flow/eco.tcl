@@ -23,24 +23,41 @@ set masters [cell_masters]
 set antennas [antenna_nets]
 repair_antennas $antenna_diode -ratio_margin 10
 
-# Resize the clock trunk's inverters, which the tree builds as clkinv_16. On the closing route the lane read
-# gates' branch reached 3.63 ns of insertion at ss. These masters, chosen by timing one swap at a time on that
-# extracted route at ss, gave 3.35 ns, kept the spread of arrivals within 0.1 ns of before, and left the worst
-# setup path 90 ps better. Hold at ff was not timed with them; the hold repair below follows them.
-set trunk_masters {
-    clk_trunk_root inv_16
-    clk_trunk_north_east_0 bufinv_16
-    clk_trunk_north_east_1 inv_12
-    clk_trunk_north_west_0 inv_12
-    clk_trunk_north_west_1 bufinv_16
-    clk_trunk_south_east_0 bufinv_8
-    clk_trunk_south_east_1 bufinv_16
-    clk_trunk_south_west_0 inv_12
-    clk_trunk_south_west_1 inv_12
+# Size the clock trunk's inverters, which the tree builds as clkinv_16, on the extracted wires at ss. Each in
+# turn, root first, takes the master that gives the lowest latest register clock arrival, as long as the spread
+# of arrivals grows by at most 0.1 ns. On the closing route such swaps took the lane read gates' branch from
+# 3.63 to 3.35 ns of insertion. Hold at ff is not timed here; the hold repair below follows the swaps.
+proc slow_arrivals {} {
+    set values {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+        lappend values [expr {1e9 * [dict get $corners slow]}]
+    }
+    return [list [tcl::mathfunc::max {*}$values] [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
 }
-foreach {name master} $trunk_masters {
-    replace_cell [get_cells $name] sky130_fd_sc_hd__$master
+set spine {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clk_trunk_(north|south)_(east|west)_[0-9]+$} [$inst getName]]} { lappend spine [$inst getName] }
 }
+if {[$block findInst clk_trunk_root] eq "NULL" || [llength $spine] < 2} { error "eco: the clock trunk was not found" }
+set trunk [concat clk_trunk_root [lsort $spine]]
+lassign [slow_arrivals] latest spread
+set spread_bound [expr {$spread + 0.1}]
+puts [format "eco: trunk of %d inverters, latest arrival %.3f ns, spread %.3f ns at ss" [llength $trunk] $latest $spread]
+foreach name $trunk {
+    set best [get_property [get_cells $name] ref_name]
+    foreach master {inv_12 inv_16 bufinv_8 bufinv_16 clkinv_16} {
+        replace_cell [get_cells $name] sky130_fd_sc_hd__$master
+        lassign [slow_arrivals] trial trial_spread
+        if {$trial < $latest && $trial_spread <= $spread_bound} {
+            set latest $trial
+            set best sky130_fd_sc_hd__$master
+        }
+    }
+    replace_cell [get_cells $name] $best
+    puts [format "eco: %s takes %s, latest arrival %.3f ns" $name $best $latest]
+}
+lassign [slow_arrivals] latest spread
+puts [format "eco: trunk sized, latest arrival %.3f ns, spread %.3f ns at ss" $latest $spread]
 
 # Repair slew, setup and hold on the extracted wires, and place the new cells. Slew is repaired 5% under the
 # production revision's 1.0 ns, for the nets that the route of the changes lengthens, and hold with 70 ps,
