@@ -102,10 +102,12 @@ flow-eco-repair: flow-extract
 		env ECO_SLEW_MARGIN=$(PRODUCTION_SLEW_MARGIN) $(OPENROAD) flow/eco.tcl
 
 # Route the changed nets in a session that holds the other nets' wires as fixed shapes, and read the result back
-# into a database. The clock nets stay held unless their pins changed. Each later pass also routes the held nets
-# within 3 um of the last pass's markers. Before the registers were placed at their pins and the box east of the
-# middle macro row was thinned out, such a route stood at about 270 markers there after 16 rounds, so both
-# revisions routed every signal net again (record "Routing on a routed database").
+# into a database. The clock nets stay held unless their pins changed. lra routes every other signal net again:
+# with the registers at their pins, the post-route repair changed 3,563 nets, and their route with the 3,488
+# held nets beside the changed cells stood at 1,364 markers after 20 rounds (record "Registers at their pins");
+# on the earlier placement a route of 797 nets stood at about 270 east of the middle macro row (record
+# "Routing on a routed database"). Each later pass also routes the held nets within 3 um of the last pass's
+# markers.
 HELD_ROUNDS ?= 20
 HELD_THREADS ?= 12
 HELD := flow/held_route.py flow/held_merge.tcl flow/settings.tcl $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
@@ -114,7 +116,7 @@ held_route = env HELD_DEF=$(1).def HELD_NETS=$(1).nets HELD_CELLS=$(1).cells HEL
 	HELD_THREADS=$(HELD_THREADS) HELD_ANTENNA_ROUNDS=$(or $(6),1) sh -c 'python3 flow/held_route.py && $(OPENROAD) flow/held_merge.tcl'
 flow-eco: flow-eco-repair
 	@$(STAGE) eco $(HELD) $(addprefix $(FLOW_OUT)/eco_placed.,def nets cells) -- \
-		$(call held_route,$(FLOW_OUT)/eco_placed,$(FLOW_OUT)/eco,$(FLOW_OUT)/reports/eco.drc.rpt,changed,4)
+		$(call held_route,$(FLOW_OUT)/eco_placed,$(FLOW_OUT)/eco,$(FLOW_OUT)/reports/eco.drc.rpt,all,4)
 
 # Resize the drivers that the post-route repair sized without wires, and route their nets around the held wires
 # in one pass: a second pass, with the nets near the first one's 43 markers freed, stood at 211 after ten rounds.
