@@ -101,9 +101,51 @@ global route is -0.243 ns on one path from the release's counter to link 5's rec
 and eleven gates) and -0.099 ns on a second into link 6's receiver, which the repair at global route left.
 A build of commit 537494a from synthesis gave the same figures as D.
 
+Detailed route and post-route repair
+------------------------------------
+
+The build of 537494a went on in the same clone, brought to each later commit before the stage that the commit
+changed (stage times from the stage logs; routing at 12 threads, the rest at 8):
+
+=====================================  ==================  ==================
+Figure                                 release 1.0         537494a and later
+=====================================  ==================  ==================
+Detailed route, time                   4,334 s             1,595 s
+Detailed route, markers left           0                   0
+Detailed route, wire length            4,909 mm            5,390 mm
+Setup on the extracted route (ss)      -0.187 ns           -0.560 ns
+Hold on the extracted route (ff)       -0.065 ns           +0.003 ns
+Clock insertion, extracted (ss, max)   3.453 ns            3.393 ns
+=====================================  ==================  ==================
+
+The clock tree that the registers at their pins give has twelve trunk inverters where the earlier one had
+nine, and the post-route repair's list of tuned trunk masters named one that no longer exists
+(``STA-0125``). The repair now sizes the trunk by timing, one inverter at a time, root first (commit
+77256ec): the root took ``inv_16``, and the latest register clock arrival at ss fell from 3.393 to 2.914 ns,
+the spread of arrivals from 1.046 to 0.795 ns.
+
+The post-route repair, with slew now repaired toward 0.95 ns (37% under the base's 1.5 ns), found 1,501 slew
+and 93 capacitance misses, resized 1,036 cells and added 284 buffers, 126 hold buffers and 294 diodes, and
+brought setup to +0.005 ns by its own estimate (the worst path being the release counter's into link 5's
+receiver, -0.366 ns before). It changed 3,563 nets against release 1.0's 1,806.
+
+Route of the changed nets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At commit 6a0f565 the route after the post-route repair took only the changed nets around the held wires.
+Its first pass routed 7,051 nets, the 3,563 changed ones and 3,488 held nets beside the changed cells, around
+46,467 held nets. It did not converge::
+
+    iteration   0     1     2     3     4     5     6     7     8     9    10    11    12    13    14    15    16    17    18
+    markers 35,687 8,457 4,319 3,145 2,618 2,323 2,015 1,868 1,592 1,483 1,422 1,374 1,340 1,308 1,284 2,327 1,621 1,469 1,364
+
+It took 1,792 s to reach 1,364 markers, and its antenna round started again from 21,047. The stage was
+stopped there, and ``lra`` routes every signal net again after the repair, as in release 1.0 (commit
+b52ebd3). A change of about 100 cells, as the next step would need, was not tried.
+
 What was not run
 ----------------
 
-- No trial was taken past global routing; the build of 537494a goes on from there (below, when it ends).
+- No trial was taken past global routing but D's build.
 - The trials' placements differ in more than the change that each adds, since global placement starts again
   each time, so a single figure such as setup at global route does not rank them by itself.

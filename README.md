@@ -9,7 +9,16 @@ eight cycles (10.02 million events a second) to the trigger-algorithm neighbor. 
 
 Release 1.0 is the release run (record "Release 1.0" in `runs/`): `make signoff SIGNOFF_ARGS=--record` at
 commit ca6e553, in a clone whose build folder began empty. Every figure below is that run's unless it names
-another. Later commits change only records.
+another. Release 1.0 stays buildable at ca6e553.
+
+The flow on main has changed since then and has not been signed off (record "Registers at their pins"): the
+placement stage holds every port register and every SRAM read register in front of its pin during global
+placement and thins out the box east of the middle macro row and the middle row's gaps; the post-route repair
+and the base's mend rounds repair slew toward 0.95 ns; the post-route repair sizes the clock trunk by timing;
+the stage stamps ignore the parasitics' date line and the stream carries no dates; the handed-off SDC is
+written with its values resolved. A build of that flow routed in 1,595 s with no marker (4,334 s before), and
+its figures below the routed stage are in the record. Everything in the table and the verdicts below is
+release 1.0's.
 
 - The engineering revision `lra` is **signed off**: SIGNOFF PASS, and the release bars pass.
 - The production revision `lra_eco` is **not signed off**: it misses only its 1.0 ns transition limit (393
@@ -93,11 +102,16 @@ Open items:
 - The release run is not one command from empty: the flow takes about 8 hours from an empty build folder, so
   the build ran as three commands in one folder that began empty (above and record "Release 1.0"). The
   release bars were applied to `lra` only.
-- The parasitics and the GDS carry the date of their writing, and the stage stamps hash the parasitics, so every
-  stage after an extraction runs again whenever the extraction does, even when the parasitics are the same.
+- Release 1.0's parasitics and GDS carry the date of their writing, and its stage stamps hash the parasitics,
+  so every stage after an extraction runs again whenever the extraction does. Main's stamps drop the SPEF's
+  `*DATE` line and its stream is written without dates (commit 14e7699); no release has been built with them.
 - Routing again on a routed database: a route of only the changed nets with every other net held as fixed
-  wiring does not converge east of the middle macro row, so the post-route repair of `lra` and the ECO of
-  `lra_eco` route every signal net again around the held clock tree. Those routes leave markers, most of them
+  wiring does not converge, so the post-route repair of `lra` routes every signal net again around the held
+  clock tree. On release 1.0's placement a route of 797 nets stood at about 270 markers east of the middle
+  macro row; with the registers at their pins, the route of the repair's 3,563 changed nets and 3,488 held
+  nets beside them stood at 1,364 markers after 20 rounds (record "Registers at their pins"). Main's ECO of
+  `lra_eco` routes only its changed nets, which no build has tried yet; release 1.0's routed every signal
+  net. Those routes leave markers, most of them
   between signal nets and held clock wires beside cells that a repair changed. The mend stages clear them:
   they list the nets of every marker of the router's own check, clock nets among them, and route them again
   around the other nets' held wires; clock nets routed so keep their cells, places and sinks.
@@ -125,9 +139,10 @@ Open items:
   before its route (design review finding 10), which reruns `lra` from placement. Records "Closing the
   production revision on its extracted wires", "Meeting the production revision's setup by sizing" and
   "Sizing drivers on their routed wires".
-- Lane 0's receiver input registers lie far from their ports on the west edge (1.4 and 1.8 mm for the two
-  that were read), and the SRAM read registers 0.6 to 1.2 mm from the read pins, against the plan; both cost
-  repair buffers, and the second about 14 mW on the read data.
+- In release 1.0 the input registers of links 0, 2, 8 and 9 lie 0.8 to 1.5 mm (median) from their ports, the
+  SRAM read registers 0.3 to 1.5 mm from the read pins and the output registers a median of 493 um from theirs,
+  against the plan (record "Registers at their pins"). Main places them within 21 um, and the floorplan
+  check's `register_reach` holds them to 60 um (read) and 100 um (ports); no release has been built so.
 - The placement stages pad only `conb_1`; `and2_0` needs the same padding (npc.2), which the post-route repair
   applies by moving one cell of each such pair.
 - The release run's sign-offs with `--record` ran from a clone outside the project folder, where the lock
@@ -135,8 +150,11 @@ Open items:
 - The setup round sizes along the worst path with its own loop of `replace_cell`, since `repair_timing`'s
   sizing stopped with signal 11 in the global router's database callback (`GlobalRouter::addDirtyNet` from
   `dbInst::swapMaster`) in a session where `repair_design` had changed nothing before it.
-- Placement does not follow the plan's regions: fences per unit stopped global placement (GPL-0304).
-- The handed-off SDC sources the sign-off's `sdc.tcl` by its installed path, which the parent team needs too.
+- Placement follows the plan's regions only where registers are held at their pins and where the partial
+  blockages thin it out: fences per unit stopped global placement (GPL-0304). The mouths of the middle row's
+  gaps stay as full on met2 and met4 as in release 1.0 (94% and 83% of capacity at global route).
+- Release 1.0's handed-off SDC sources the sign-off's `sdc.tcl` by its installed path. Main writes it with
+  every value resolved (commit ce5b4b2), using OpenSTA's `-reference_pin`, which is not standard SDC.
 - Power is 239.9 mW against the plan's estimate of 120 mW. The sign-off adds the specification's 8 mW a
   macro on top of the macro's own 4.48 mW from its view (124.8 mW for the ten), and logic and clock take
   115 mW against the plan's 40 mW: clock tree 29.4 mW, registers 32.4 mW, repair buffers about 36 mW
@@ -147,9 +165,9 @@ Open items:
   again. `flow/resize.tcl` repeats the change count of `eco/lra_eco.tcl` and the clock-net hold of
   `flow/frozen.tcl`; `flow/resize.tcl` and `flow/reroute.tcl`, where a shared count would go, are inputs of
   stages that were not run again. `flow/reroute.tcl`'s marker-net reader splits a marker's sources as a Tcl
-  list, which drops the escapes of bracketed net names; `flow/mend.tcl` reads them as text. `flow/flow.mk`
-  spells out each of the eleven closing rounds; a loop over them in make changed the rounds' stage commands
-  (a blank before the file names), so it was not kept.
+  list, which drops the escapes of bracketed net names; `flow/mend.tcl` reads them as text. The closing
+  rounds `close1` to `close11` and `size1` have left `flow/flow.mk` (commit 9f534d7); their records name the
+  commits that hold them.
 
 ## Building and testing
 
@@ -161,9 +179,9 @@ kit in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). `make model` also n
     make ci
 
 It runs the reference model's unit tests, checks that the committed test cases match their generator, runs
-`signoff run signoff/lra.toml --only lock,design,bench,coverage,mutants`, runs the flow from RTL through
-detailed placement with the floorplan check and its self-test, and runs `signoff run signoff/lra.toml
---early` on the placed database. It ends with a line that counts the passed and failed steps.
+`signoff run signoff/lra.toml --only lock,design,bench,coverage,mutants`, runs the self-tests of the stage
+stamps and of the hand-off SDC check, runs the flow from RTL through detailed placement with the floorplan
+check and its self-test, and runs `signoff run signoff/lra.toml --early` on the placed database. It ends with a line that counts the passed and failed steps.
 
 | Command | What it does |
 |---|---|
@@ -172,13 +190,14 @@ detailed placement with the floorplan check and its self-test, and runs `signoff
 | `make model` | model-checks the slot-ownership protocol with rumur (outside CI, under 2 minutes) |
 | `make flow` | synthesis through detailed placement, with the layout picture |
 | `make flow-routed` | the flow on to scan chains, clock tree, global and detailed routing, extraction, post-route repair and its route, the resize of its weak repeaters, two mend rounds on the extracted route, fill and GDS (`FINAL_FROM=mend` leaves out the second mend round, `FINAL_FROM=resize` both, `FINAL_FROM=eco` the resize too) |
-| `make flow-eco-gds` | the production revision `lra_eco` from `lra`'s final database, with its two mend rounds, the setup round and the keep round, to GDS (`ECO_FINAL_FROM=setup` leaves the keep round out, `mend_again` both; `close1` to `close11` and `size1` take the attempts after the mend rounds, which leave router markers) |
+| `make flow-eco-gds` | the production revision `lra_eco` from `lra`'s final database, with its two mend rounds, the setup round and the keep round, to GDS (`ECO_FINAL_FROM=setup` leaves the keep round out, `mend_again` both) |
 | `make flow-handoff`, `make flow-handoff-eco` | each revision's hand-off views in `build/flow/lra/handoff/REVISION`, with the abstract check |
 | `make signoff` | rebuilds both revisions to GDS and their hand-off views, signs both off whole, and runs the project's own checks on both, side by side (`SIGNOFF_ARGS=--record` to record the run; logs in `build/signoff`) |
 | `make own-checks` | the project's own checks: four-state and scan shift simulations, clock insertion and slew, SRAM input slew, hold buffers, floorplan, each with its self-test |
 | `make own-eco-count`, `make own-eco-frozen` | the ECO revision's change count and its unmoved clock tree, macros and registers |
 | `make flow-redo FLOW_FROM=place` | restarts the flow from one stage |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets, and the registers to their pins |
+| `make reading READING_FLOW=... READING_SLEW=...` | reads where a build's transition misses come from (`scripts/reading`), and `make reading-usage READING_DB=...` its global-route usage by area |
 
 Build output goes to `build/`, which is not committed.
 
