@@ -28,16 +28,36 @@ proc cell_masters {} {
 # Legalise the new and resized cells, holding every cell that kept its master where it stands
 proc place_changes {masters tag} {
     set block [ord::get_db_block]
+
+    # Free the diodes that abut a tie cell, since the router's antenna repair places them without the tie
+    # cell's padding (npc.2)
+    set tie_edges {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} continue
+        set box [$inst getBBox]
+        dict set tie_edges "[$box yMin] [$box xMin]" 1
+        dict set tie_edges "[$box yMin] [$box xMax]" 1
+    }
+    set freed {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} continue
+        set box [$inst getBBox]
+        if {[dict exists $tie_edges "[$box yMin] [$box xMax]"] || [dict exists $tie_edges "[$box yMin] [$box xMin]"]} {
+            lappend freed [$inst getName]
+        }
+    }
+
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         set name [$inst getName]
+        if {$name in $freed} continue
         if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
     }
-    puts "$tag: [llength $locked] cells held, [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added"
+    puts "$tag: [llength $locked] cells held, [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, [llength $freed] diodes beside tie cells freed"
     # Pad and2_0 only while the changed cells are legalised, since the placement stages did not pad it and
     # the placement check would fail on every held one that abuts a neighbour
     set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
