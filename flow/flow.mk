@@ -149,10 +149,11 @@ endef
 
 # Mend the resized route twice: on the resize run the first round left 4 of 26 markers and no antenna fault,
 # and the second, on those markers' 7 nets, left none that sign-off counts (record "Mending the routed database")
-# Both repair slew toward the production revision's limit, and size up the drivers of nets that stay over it.
-BASE_MEND_ENV := MEND_MARGIN=$(PRODUCTION_SLEW_MARGIN) MEND_WIRE_SLEW=1
-$(eval $(call mend_stages,flow-mend,flow-resize,mend,resize,mend,,$(BASE_MEND_ENV)))
-$(eval $(call mend_stages,flow-mend-again,flow-mend,mend_again,mend,mend_again,,$(BASE_MEND_ENV)))
+# Both keep the base's own limits with 5% margin: toward the production revision's 0.95 ns, the first changed
+# 808 nets after the resized route with the registers at their pins, and the route of those nets with the held
+# nets beside them stood at 743 markers after 16 rounds (record "Registers at their pins").
+$(eval $(call mend_stages,flow-mend,flow-resize,mend,resize,mend))
+$(eval $(call mend_stages,flow-mend-again,flow-mend,mend_again,mend,mend_again))
 
 # Fill the repaired route
 FINAL_FROM ?= mend_again
