@@ -82,7 +82,7 @@ Findings
    * - 10
      - A base repaired only to 1.5 ns and 40 ps leaves two cells between 1.0 and 1.5 ns on each of about 690 long bus bits. That is about 1,400 changes, above the ECO's 3% (about 1,290 logic instances at the synthesized size).
      - medium
-     - The base flow repairs data nets toward 1.0 ns, and hold with 20 ps of extra margin where that is cheap. The 3% counts logic instances only.
+     - The base flow repairs data nets toward 1.0 ns, and hold with 20 ps of extra margin where that is cheap. The 3% counts logic instances only. Since release 1.0 the post-route repair, which every signal net's route follows, repairs slew toward 0.95 ns; the mend rounds, whose routes take only the changed nets, keep the base's limits, because toward 0.95 ns the first changed 808 nets and their route did not converge (run record "Registers at their pins").
      - the own ECO change count of ``make signoff``: 690 of 61,352 instances (1.12%) on the closing run; 277 in the release run, whose base repairs toward 1.0 ns and with 70 ps of hold margin; 1,111 of 63,441 (1.75%) in the resize run, of which 221 by the script and 890 diodes of its route's antenna round; 1,465 of 63,451 (2.31%) in the mend run, whose ECO repairs transition with 5% margin (544 by the script, 921 diodes); 1,466 in the setup run, whose setup round sized one more repeater; 1,470 (2.32%) in the release 1.0 run, whose keep round sized 11 drivers, 4 of which no earlier round had added or resized
      - passes
    * - 11
@@ -137,7 +137,7 @@ Findings
      - An insertion-delay estimate that treats the trunk as a chain misses the cost of each split. A ``clkbuf_16`` driving two 1 mm branches takes about 0.73 ns against 0.48 ns for a single 1 mm stage, so the path to the far corner reaches about 3.57 ns, above the specification's 3.5 ns.
      - medium
      - The trunk is measured after the tree, not estimated. The tree now uses ``clkinv_16`` stages on the spine, one for each side of it in each channel, feeding 32 taps, with clusters of at most 41 registers below them; it measured 2.99 ns at the latest register at ss with placement parasitics.
-     - the own clock insertion check: 3.63 ns at ss in the closing run, 3.24 ns in the release run after the post-route repair resized the trunk's inverters, and 3.24 ns in the mend run
+     - the own clock insertion check: 3.63 ns at ss in the closing run, 3.24 ns in the release run after the post-route repair resized the trunk's inverters, and 3.24 ns in the mend run; with the registers at their pins the tree has twelve trunk inverters, which the post-route repair now sizes by timing: by its own count the latest register fell from 3.393 to 2.914 ns at ss on the extracted route (run record "Registers at their pins"; that build has not been signed off)
      - passes
    * - 20
      - The cancel round trip, from the release notice in r - 1 to a writer's compare and back to the scoreboard in one cycle, was missing from the plan's timing table. With the release at mid-height in the east and the writer of bank 0, about 6.2 mm of wire leaves about 4.3 ns, and a placement in a corner could leave about 1.3 ns.

@@ -143,6 +143,31 @@ It took 1,792 s to reach 1,364 markers, and its antenna round started again from
 stopped there, and ``lra`` routes every signal net again after the repair, as in release 1.0 (commit
 b52ebd3). A change of about 100 cells, as the next step would need, was not tried.
 
+Route of every signal net, resize and mend
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The route of every signal net around the 1,264 held clock nets (commit b52ebd3) took 3,779 s to its 20th
+round, where it stood at 145 markers, and its antenna round then ended at 302; the stage took 6,299 s against
+release 1.0's 10,097 s. Its markers were left to the rounds after it::
+
+    route of every signal net   46,980 26,953 24,603 5,668 2,070 958 590 375 301 245 192 153 145 142 141 139 137 211 165 159 145
+    its antenna round           29,080 8,224 7,150 2,019 ... 282 351 321 311 302
+
+The resize stage then stopped on ``DPL-0033``: a diode that the route's antenna repair had placed against a
+``conb_1`` failed the tie cell's padding when the changes were legalized. The legalization now frees such
+diodes (commit d732e36, one diode here); the post-route repair, run again with it, wrote the same change files,
+so its route did not run again. The resize added 72 buffers and resized 93 cells (294 nets; release 1.0: 24
+and 25, 85 nets), and its route of those nets with the 381 held nets beside them stood at 134 markers after
+20 rounds and 266 after its antenna round (release 1.0: 43).
+
+The first mend round, repairing toward 0.95 ns, changed 808 nets and listed 93 nets of the resize's markers and
+29 over an antenna ratio. Its route of 2,082 nets (1,155 held nets beside the changes) stood at 743 markers
+after 16 rounds and was stopped::
+
+    29,225 14,743 13,588 2,804 1,576 1,330 1,178 1,080 973 935 875 840 812 790 779 743
+
+The mend rounds keep the base's own limits again (commit b3223df), as in release 1.0.
+
 What was not run
 ----------------
 

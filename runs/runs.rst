@@ -37,6 +37,9 @@ clean               d7b206a  GDS           +0.090              0          +0.042
 keep lra_eco        9675059  ECO, GDS      +0.130              0          +0.032             0           0           637,902
 release-1           ca6e553  GDS           +0.090              0          +0.042             0           0           632,284
 release-1 lra_eco   ca6e553  ECO, GDS      +0.130              0          +0.032             0           0           637,902
+pins global         537494a  global route  -0.243              -0.342     -0.128             0           not routed  602,524
+pins routed         537494a  detail route  -0.560              -0.712     +0.003             0           0           621,325
+pins mend           b3223df  mend rounds   not read            not read   not read           0           see record  not read
 ==================  =======  ============  ==================  =========  =================  ==========  ==========  ===============
 
 Placement timing uses ideal clocks, and placement is detailed placement. Overflow is the three-round
@@ -83,4 +86,6 @@ d7b206a and 205b3e1 in it); their DRC figure is the sign-off's routing check, an
 60 ps of uncertainty. The clean row is the sign-off's figures of ``lra`` built from
 an empty build folder (record "The flow from an empty build folder": ``make flow-handoff`` from e191b1b, the
 clone brought to d7b206a while it ran, sign-off with ``--record`` at d7b206a); its DRC figure is the sign-off's
-routing check.
+routing check. The pins rows are the build of the placement with the registers at their pins (record
+"Registers at their pins"): its global route and its extracted detailed route by the flow's own reports, and
+its mend rounds, which route only changed nets and left markers; no sign-off was run on it.
