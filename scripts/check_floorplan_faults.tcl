@@ -175,43 +175,7 @@ foreach port {scan_in scan_out} {
 }
 odb::write_db $db $faults/chain_order.odb
 
-# Recognise buffers and flops by their pins
-proc is_buffer {inst} {
-    set pins {}
-    foreach mterm [[$inst getMaster] getMTerms] {
-        if {[$mterm getSigType] ni {POWER GROUND}} { lappend pins [$mterm getName] }
-    }
-    return [expr {[lsort $pins] eq {A X}}]
-}
-proc is_flop {inst} {
-    set master [$inst getMaster]
-    return [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm D] ne "NULL"}]
-}
-
-# Find the flops that a net feeds or that drive it, directly or through buffers
-proc flops_fed {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "D" && [is_flop $inst]} {
-            lappend found $inst
-        } elseif {[is_buffer $inst]} {
-            lappend found {*}[flops_fed [[$inst findITerm X] getNet]]
-        }
-    }
-    return $found
-}
-proc flop_driving {net} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[is_flop $inst]} { return [list $inst] }
-        if {[is_buffer $inst]} { return [flop_driving [[$inst findITerm A] getNet]] }
-        return {}
-    }
-    return {}
-}
+source [file join [file dirname [info script]] registers.tcl]
 
 # Put an instance's centre on a point
 proc centre_at {inst x y} {
