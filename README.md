@@ -170,7 +170,10 @@ Open items:
   stages that were not run again. `flow/reroute.tcl`'s marker-net reader splits a marker's sources as a Tcl
   list, which drops the escapes of bracketed net names; `flow/mend.tcl` reads them as text. The closing
   rounds `close1` to `close11` and `size1` have left `flow/flow.mk` (commit 9f534d7); their records name the
-  commits that hold them.
+  commits that hold them. In `scripts/reading`, `nets.py` walks a buffer chain forward in two functions of
+  the same shape (one collects the ends, one follows a chain in another database), and `slews.tcl` repeats
+  one report loop for drivers and for pins. The folds of the flow's items are on the branch `fold`, not on
+  main, because they change inputs of every stage from the power grid on.
 
 ## Building and testing
 
