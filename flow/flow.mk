@@ -55,7 +55,7 @@ flow-pins: flow-floorplan
 	@$(STAGE) pins flow/pins.tcl $(COMMON) $(KIT) $(FLOW_OUT)/floorplan.odb -- $(OPENROAD) flow/pins.tcl
 
 flow-pdn: flow-pins
-	@$(STAGE) pdn flow/pdn.tcl $(COMMON) $(KIT) $(FLOW_OUT)/pins.odb -- $(OPENROAD) flow/pdn.tcl
+	@$(STAGE) pdn flow/pdn.tcl flow/supplies.tcl $(COMMON) $(KIT) $(FLOW_OUT)/pins.odb -- $(OPENROAD) flow/pdn.tcl
 
 flow-taps: flow-pdn
 	@$(STAGE) taps flow/taps.tcl $(COMMON) $(KIT) $(FLOW_OUT)/pdn.odb -- $(OPENROAD) flow/taps.tcl
@@ -110,7 +110,7 @@ flow-eco-repair: flow-extract
 # markers.
 HELD_ROUNDS ?= 20
 HELD_THREADS ?= 12
-HELD := flow/held_route.py flow/held_merge.tcl flow/settings.tcl $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+HELD := flow/held_route.py flow/held_merge.tcl flow/supplies.tcl flow/settings.tcl $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 held_route = env HELD_DEF=$(1).def HELD_NETS=$(1).nets HELD_CELLS=$(1).cells HELD_OUT=$(2).def HELD_DB=$(2).odb \
 	HELD_REPORT=$(3) HELD_RELEASE=$(4) HELD_ROUNDS=$(HELD_ROUNDS) HELD_PASSES=$(5) HELD_HALO=1 HELD_MARKER_HALO=3 \
 	HELD_THREADS=$(HELD_THREADS) HELD_ANTENNA_ROUNDS=$(or $(6),1) sh -c 'python3 flow/held_route.py && $(OPENROAD) flow/held_merge.tcl'
@@ -251,7 +251,7 @@ rev_constraints = $(REV_SOURCED_$(1))
 # Files handed off beside the views: the ECO script with the flow scripts that its route and rounds run
 REV_FILES_lra :=
 REV_FILES_lra_eco := eco/lra_eco.tcl flow/frozen.tcl flow/reroute.tcl flow/abutment.tcl flow/held_route.py \
-	flow/held_merge.tcl flow/rc.tcl flow/mend.tcl flow/sizing.tcl flow/keep.tcl
+	flow/held_merge.tcl flow/supplies.tcl flow/rc.tcl flow/mend.tcl flow/sizing.tcl flow/keep.tcl
 
 # Rules that write each revision's database, DEF, netlist and GDS. Set one empty on the command line to hand
 # off the files as they stand, without rebuilding the stages ahead of them.

@@ -4,13 +4,7 @@ source $::env(FLOW_DIR)/kit.tcl
 read_db $out/pins.odb
 
 # Connect supplies of cells and macros
-add_global_connection -net VPWR -pin_pattern {^VPWR$} -power
-add_global_connection -net VPWR -pin_pattern {^VPB$}
-add_global_connection -net VPWR -pin_pattern {^vccd1$}
-add_global_connection -net VGND -pin_pattern {^VGND$} -ground
-add_global_connection -net VGND -pin_pattern {^VNB$}
-add_global_connection -net VGND -pin_pattern {^vssd1$}
-global_connect
+source $::env(FLOW_DIR)/supplies.tcl
 set_voltage_domain -name CORE -power VPWR -ground VGND
 
 set block [ord::get_db_block]
