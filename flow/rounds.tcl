@@ -3,9 +3,5 @@
 # region, and the count fell only from 194 to 190 over rounds 19 to 21 (record "Second routing pass").
 set droute_iterations 20
 
-# Routing again on the routed database: the router's rounds 0 to 2 route only the nets without wires, around
-# the kept wires, and repair begins at round 3 (record "Routing on a routed database").
-set droute_repair_iterations 6
-
 # Repair antennas after detailed routing with diodes, each round followed by a route of the changed nets
 set antenna_rounds 3
