@@ -17,6 +17,7 @@ source $::env(FLOW_DIR)/report.tcl
 
 # Keep the clock tree, the macros and the registers as they are
 source $::env(FLOW_DIR)/frozen.tcl
+freeze_masters
 set clock_nets [hold_clock_nets]
 puts "lra_eco: [llength $clock_nets] clock nets held"
 
@@ -49,20 +50,7 @@ set separated [fix_abutting $npc_pairs]
 release_clock_nets $clock_nets
 
 # Count what changed against the base without its fill
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-        incr added
-    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-        incr resized
-    }
-}
-set removed 0
-dict for {name master} $masters {
-    if {[$block findInst $name] eq "NULL"} { incr removed }
-}
+lassign [count_changes $masters] added removed resized
 puts "lra_eco: $added cells added, $removed removed, $resized resized, against [dict size $masters] cells of the base"
 
 # Write the change for the route of its nets around the held wires

@@ -121,7 +121,7 @@ flow-eco: flow-eco-repair
 # Resize the drivers that the post-route repair sized without wires, and route their nets around the held wires
 # in one pass: a second pass, with the nets near the first one's 43 markers freed, stood at 211 after ten rounds.
 flow-resize-repair: flow-eco
-	@$(STAGE) resize_repair flow/resize.tcl flow/clocked.tcl flow/reroute.tcl flow/abutment.tcl $(COMMON) $(KIT) $(TIMING) \
+	@$(STAGE) resize_repair flow/resize.tcl flow/frozen.tcl flow/clocked.tcl flow/reroute.tcl flow/abutment.tcl $(COMMON) $(KIT) $(TIMING) \
 		$(FLOW_OUT)/eco.odb -- $(OPENROAD) flow/resize.tcl
 flow-resize: flow-resize-repair
 	@$(STAGE) resize $(HELD) $(addprefix $(FLOW_OUT)/resize_placed.,def nets cells) -- \

@@ -2,7 +2,9 @@
 # clock buffers, so that none of them is resized and the clock tree and its sinks keep their masters. Marking
 # the cells dont_touch instead stops buffering in front of their data pins (RSZ-3006).
 set frozen_masters {*__df* *__edf* *__sdf* *__dlx* *__dlr* *__dlclkp* *__sdlclkp* *__clkbuf* *__clkinv* *__clkdlybuf*}
-set_dont_use [get_lib_cells $frozen_masters]
+proc freeze_masters {} {
+    set_dont_use [get_lib_cells $::frozen_masters]
+}
 
 # Mark every clock net dont_touch, so that repair neither buffers nor resizes on it, and return the nets
 proc hold_clock_nets {} {

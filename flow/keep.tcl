@@ -23,6 +23,7 @@ set stage_db $::env(KEEP_FROM)
 source $::env(FLOW_DIR)/clocked.tcl
 set tag [file tail $::env(KEEP_TO)]
 source $::env(FLOW_DIR)/frozen.tcl
+freeze_masters
 foreach corner {slow fast} {
     read_spef -corner $corner $out/$::env(KEEP_RC)_$corner.spef
 }

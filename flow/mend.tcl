@@ -62,6 +62,7 @@ source $::env(FLOW_DIR)/report.tcl
 
 # Keep the clock tree's cells, the registers and their masters as they are
 source $::env(FLOW_DIR)/frozen.tcl
+freeze_masters
 set clock_nets [hold_clock_nets]
 set before [net_pins]
 set masters [cell_masters]

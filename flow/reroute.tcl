@@ -97,6 +97,26 @@ proc changed_cells {masters} {
     return $cells
 }
 
+# Count the cells added, removed and resized against the masters noted before a change
+proc count_changes {masters} {
+    set block [ord::get_db_block]
+    set added 0
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            incr added
+        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+            incr resized
+        }
+    }
+    set removed 0
+    dict for {name master} $masters {
+        if {[$block findInst $name] eq "NULL"} { incr removed }
+    }
+    return [list $added $removed $resized]
+}
+
 # Name the nets in a detailed router's marker report
 proc marker_nets {report} {
     set nets {}

@@ -15,32 +15,19 @@ set stage resize_before
 set parasitics placement
 source $::env(FLOW_DIR)/report.tcl
 
-# Keep the clock tree's cells and wires as they are
-set clock_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-        $net setDoNotTouch 1
-        lappend clock_nets $net
-    }
-}
+# Keep the clock tree's cells and wires as they are. Only the clock nets are held: the masters stay open to
+# this repair, which places clock buffers as repeaters of data nets.
+source $::env(FLOW_DIR)/frozen.tcl
+set clock_nets [hold_clock_nets]
 
 set before [net_pins]
 set masters [cell_masters]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 place_changes $masters resize
 set separated [fix_abutting $npc_pairs]
-foreach net $clock_nets { $net setDoNotTouch 0 }
+release_clock_nets $clock_nets
 
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-        incr added
-    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-        incr resized
-    }
-}
+lassign [count_changes $masters] added removed resized
 puts "resize: $added cells added, $resized resized"
 set changed [drop_changed_wires $before resize]
 write_change $out/resize_placed $changed [concat [changed_cells $masters] $separated]
