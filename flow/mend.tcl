@@ -28,18 +28,11 @@ set marker_report $out/reports/$tag.markers.rpt
 drt::check_drc -output_file $marker_report
 set markers 0
 set marked {}
-set handle [open $marker_report]
-set text [read $handle]
-close $handle
-foreach entry [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
-    if {![regexp {srcs:([^\n]*)} $entry -> sources] || ![regexp {on Layer (\S+)} $entry -> layer]} {
-        error "mend: unparsed marker in $marker_report: $entry"
-    }
+foreach marker [read_markers $marker_report] {
+    lassign $marker layer names
     if {$layer eq "li1"} continue
     incr markers
-    foreach source [split [string trim $sources]] {
-        if {![string match net:* $source]} continue
-        set name [string range $source 4 end]
+    foreach name $names {
         set net [$block findNet $name]
         if {$net eq "NULL"} { error "mend: marker net $name is not in the database" }
         if {[$net getNonDefaultRule] ne "NULL"} {

@@ -117,18 +117,32 @@ proc count_changes {masters} {
     return [list $added $removed $resized]
 }
 
+# List the markers of a detailed router's report, each as its layer and its source nets. The sources are split
+# as text, since a Tcl list would drop the escapes of bracketed net names (net:a\[3\]).
+proc read_markers {report} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set markers {}
+    foreach entry [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
+        if {![regexp {srcs:([^\n]*)} $entry -> sources] || ![regexp {on Layer (\S+)} $entry -> layer]} {
+            error "reroute: unparsed marker in $report: $entry"
+        }
+        set nets {}
+        foreach source [split [string trim $sources]] {
+            if {[string match net:* $source]} { lappend nets [string range $source 4 end] }
+        }
+        lappend markers [list $layer $nets]
+    }
+    return $markers
+}
+
 # Name the nets in a detailed router's marker report
 proc marker_nets {report} {
     set nets {}
-    set handle [open $report]
-    foreach line [split [read $handle] "\n"] {
-        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-            foreach source $sources {
-                if {[string match net:* $source]} { lappend nets [string range $source 4 end] }
-            }
-        }
+    foreach marker [read_markers $report] {
+        lappend nets {*}[lindex $marker 1]
     }
-    close $handle
     return [lsort -unique $nets]
 }
 
