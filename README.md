@@ -162,18 +162,21 @@ Open items:
   macro on top of the macro's own 4.48 mW from its view (124.8 mW for the ten), and logic and clock take
   115 mW against the plan's 40 mW: clock tree 29.4 mW, registers 32.4 mW, repair buffers about 36 mW
   (closing run's split; the figures of this run differ by under 1 mW in total).
-- Repeated code: `flow/held_merge.tcl` repeats the supply connection rules of `flow/pdn.tcl`, and
-  `flow/rounds.tcl` still sets two settings of the earlier post-route route that no stage reads. Both
-  `flow/pdn.tcl` and `flow/rounds.tcl` are inputs of the stages up to the detailed route, which were not run
-  again. `flow/resize.tcl` repeats the change count of `eco/lra_eco.tcl` and the clock-net hold of
-  `flow/frozen.tcl`; `flow/resize.tcl` and `flow/reroute.tcl`, where a shared count would go, are inputs of
-  stages that were not run again. `flow/reroute.tcl`'s marker-net reader splits a marker's sources as a Tcl
-  list, which drops the escapes of bracketed net names; `flow/mend.tcl` reads them as text. The closing
-  rounds `close1` to `close11` and `size1` have left `flow/flow.mk` (commit 9f534d7); their records name the
-  commits that hold them. In `scripts/reading`, `nets.py` walks a buffer chain forward in two functions of
-  the same shape (one collects the ends, one follows a chain in another database), and `slews.tcl` repeats
-  one report loop for drivers and for pins. The folds of the flow's items are on the branch `fold`, not on
-  main, because they change inputs of every stage from the power grid on.
+- Repeated code, folded after the last build: the supply connection rules stand once, in `flow/supplies.tcl`,
+  which `flow/pdn.tcl` and `flow/held_merge.tcl` source, and `flow/rounds.tcl` sets only the detailed route's
+  rounds. `flow/resize.tcl` holds the clock nets with the procedures of `flow/frozen.tcl` and counts its
+  changes with `count_changes` in `flow/reroute.tcl`, as `eco/lra_eco.tcl` does. It leaves the masters free,
+  because its repair places clock buffers as repeaters, and only the mend, keep and production ECO stages call
+  `freeze_masters`. Router markers are read by one reader, `read_markers` in `flow/reroute.tcl`, which splits
+  their sources as text, so bracketed net names keep their escapes. The post-route repair's former Tcl-list
+  reader dropped them (72 names on the release run's marker reports). Run alone on copies of the release run's
+  inputs, the pdn stage and a held-route merge wrote databases identical to those of the old scripts. The
+  change count and the marker reader were compared with the old code on the release run's databases and
+  reports only, and the changed stages first run in the next full build. The closing rounds `close1` to
+  `close11` and `size1` have left `flow/flow.mk` (commit 9f534d7); their records name the commits that hold
+  them. In `scripts/reading`, `nets.py` walks a buffer chain forward in two functions of the same shape (one
+  collects the ends, one follows a chain in another database), and `slews.tcl` repeats one report loop for
+  drivers and for pins.
 
 ## Building and testing
 
