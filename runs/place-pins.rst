@@ -166,7 +166,30 @@ after 16 rounds and was stopped::
 
     29,225 14,743 13,588 2,804 1,576 1,330 1,178 1,080 973 935 875 840 812 790 779 743
 
-The mend rounds keep the base's own limits again (commit b3223df), as in release 1.0.
+The mend rounds keep the base's own limits again (commit b3223df), as in release 1.0. With them the build
+ran on to its GDS, but the routes of the changed nets left markers after every round:
+
+==========================  ==================  =================  ==================
+Stage                       nets changed        markers (shorts)   release 1.0
+==========================  ==================  =================  ==================
+resize                      294                 266 (100)          43
+mend (first round)          6, and 93 marked    204 (51)           4
+mend (second round)         0, and 33 marked    110 (21)           0
+==========================  ==================  =================  ==================
+
+The markers lie all over the die (the resize's 266 are spread over the west half of the write channel, the
+read channel and the box east of the middle row, no area holding more than 36), 166 of them metal spacing and
+100 shorts, most between a routed net and a held wire; 42 name a clock net. They are not at the mouths of
+the middle row's gaps. ``lra`` from this build therefore carries 110 router markers and was not signed off;
+``lra_eco`` was not built from it. Its stages from synthesis to GDS took 11,405 s by their logs, against
+release 1.0's 17,356 s; the changed-net route that was stopped and the first mend round toward 0.95 ns are
+not in that sum.
+
+.. image:: pins_routed.png
+
+The picture shows this build's final cells in the colors of the README's picture: the read registers in a
+line in front of each bank's read pins, the port registers along the west and east edges, the middle row's
+gaps nearly empty, and the east box spread over the read channel's east end.
 
 What was not run
 ----------------
