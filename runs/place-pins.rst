@@ -177,10 +177,9 @@ mend (first round)          6, and 93 marked    204 (51)           4
 mend (second round)         0, and 33 marked    110 (21)           0
 ==========================  ==================  =================  ==================
 
-The markers lie all over the die (the resize's 266 are spread over the west half of the write channel, the
-read channel and the box east of the middle row, no area holding more than 36), 166 of them metal spacing and
-100 shorts, most between a routed net and a held wire; 42 name a clock net. They are not at the mouths of
-the middle row's gaps. ``lra`` from this build therefore carries 110 router markers and was not signed off;
+The resize's 266 markers are spread over the west half of the write channel, the read channel and the box
+east of the middle row, with no 250 um square holding more than 36; 166 are metal spacing and 100 shorts, and
+42 name a clock net. Which of their nets were held wires was not read. ``lra`` from this build therefore carries 110 router markers and was not signed off;
 ``lra_eco`` was not built from it. Its stages from synthesis to GDS took 11,405 s by their logs, against
 release 1.0's 17,356 s; the changed-net route that was stopped and the first mend round toward 0.95 ns are
 not in that sum.
