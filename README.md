@@ -18,9 +18,10 @@ and the base's mend rounds repair slew toward 0.95 ns; the post-route repair siz
 the stage stamps ignore the parasitics' date line and the stream carries no dates; the handed-off SDC is
 written with its values resolved. A build of that flow routed in 1,595 s with no marker (4,334 s before), and
 its route of every signal net after the post-route repair took 6,299 s (10,097 s before), but the routes of
-changed nets around the held wires after it left 266 markers after the resize and about 100 after the first
-mend round, against 43 and 4 in release 1.0, so that build has not reached a clean route and neither
-revision of it has been signed off; `lra_eco` has not been built from it. Everything in the table and the
+changed nets around the held wires after it left 266 markers after the resize and 204 and 110 after the two
+mend rounds, against 43, 4 and 0 in release 1.0, so that build has not reached a clean route and has not been
+signed off; `lra_eco` has not been built from it. Its stages from synthesis to GDS took 11,405 s (17,356 s
+before). The flow on main also folds the repeated code that release 1.0 listed; no build has run it yet. Everything in the table and the
 verdicts below is release 1.0's.
 
 - The engineering revision `lra` is **signed off**: SIGNOFF PASS, and the release bars pass.
