@@ -16,7 +16,7 @@ placement stage holds every port register and every SRAM read register in front 
 placement and thins out the box east of the middle macro row and the middle row's gaps; the post-route repair
 and the base's mend rounds repair slew toward 0.95 ns; the post-route repair sizes the clock trunk by timing;
 the stage stamps ignore the parasitics' date line and the stream carries no dates; the handed-off SDC is
-written with its values resolved. A build of that flow routed in 1,595 s with no marker (4,334 s before), and
+written with its values resolved. A build of that flow (commits 537494a to b3223df, each stage at the commit that last changed it) routed in 1,595 s with no marker (4,334 s before), and
 its route of every signal net after the post-route repair took 6,299 s (10,097 s before), but the routes of
 changed nets around the held wires after it left 266 markers after the resize and 204 and 110 after the two
 mend rounds, against 43, 4 and 0 in release 1.0, so that build has not reached a clean route and has not been
