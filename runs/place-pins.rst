@@ -12,15 +12,15 @@ Reading the release build
 slew report of ``lra_eco`` at ss (the scripts of commit 63ccce1), with no flow stage run. The 393 pins sit on 64 nets, and
 172 of them are antenna diodes. 37 nets are routed over 500 um, and they carry 287 of the pins.
 
-====================================================  =====  ====  ==================  ================
-Class (units that the net's buffer chain joins)       Nets   Pins  Longest route (um)  Worst slew (ns)
-====================================================  =====  ====  ==================  ================
-one link's receiver to itself                         16     113   1,756               1.340
-``link_data`` ports to their receivers                5      59    1,412               1.086
-framer registers to ``out_data`` ports                3      28    819                 1.124
-release, writers and scoreboard across the middle row 5      43    1,664               1.262
-other classes                                         35     150   1,997               1.308
-====================================================  =====  ====  ==================  ================
+=====================================================  =====  ====  ==================  ================
+Class (units that the net's buffer chain joins)        Nets   Pins  Longest route (um)  Worst slew (ns)
+=====================================================  =====  ====  ==================  ================
+one link's receiver to itself                          16     113   1,756               1.340
+``link_data`` ports to their receivers                 5      59    1,412               1.086
+framer registers to ``out_data`` ports                 3      28    819                 1.124
+release, writers and scoreboard across the middle row  5      43    1,664               1.262
+other classes                                          35     150   1,997               1.308
+=====================================================  =====  ====  ==================  ================
 
 Link 5's three worst nets join receiver cells that the placer put inside both gaps of the middle row, 750 um
 apart. They leave the gaps by their north mouths and are routed 1.6 to 1.8 mm for 0.76 mm of half-perimeter.
@@ -64,17 +64,17 @@ change to ``flow/place.tcl``:
   in which global placement may fill 60% of the sites. It is removed before legalization.
 - D adds to C a partial blockage of 30% in each gap of the middle row, removed in the same way.
 
-==========================  ==========  ==========  ==========  ==========  ==========
-Figure                      release 1.0 A           B           C           D
-==========================  ==========  ==========  ==========  ==========  ==========
-Setup after placement (ns)  +0.023      +0.098      +0.019      -0.344      +0.101
-Overflow estimate, placed   3,122       5,672       5,004       5,187       4,323
-Global-route overflow       0           182         0           19          0
-Wire length, global (mm)    6,016       6,688       6,329       6,826       6,482
-Setup at global route (ns)  +0.020      -0.780      +0.082      +0.050      -0.243
-Hold at global route (ns)   +0.005      -0.025      -0.092      -0.006      -0.128
-Cell area, global (um2)     606,244     607,543     596,900     608,200     602,524
-==========================  ==========  ==========  ==========  ==========  ==========
+============================  ===========  ========  ========  ========  ========
+Figure                        release 1.0  A         B         C         D
+============================  ===========  ========  ========  ========  ========
+Setup after placement (ns)    +0.023       +0.098    +0.019    -0.344    +0.101
+Overflow estimate, placed     3,122        5,672     5,004     5,187     4,323
+Global-route overflow         0            182       0         19        0
+Wire length, global (mm)      6,016        6,688     6,329     6,826     6,482
+Setup at global route (ns)    +0.020       -0.780    +0.082    +0.050    -0.243
+Hold at global route (ns)     +0.005       -0.025    -0.092    -0.006    -0.128
+Cell area, global (um2)       606,244      607,543   596,900   608,200   602,524
+============================  ===========  ========  ========  ========  ========
 
 The overflow estimate is the three-round global route after detailed placement; the global-route figures are
 the groute stage's after its repair. Hold at global route is repaired again after the detailed route.
