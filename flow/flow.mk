@@ -7,7 +7,7 @@ FLOW_FROM ?=
 
 KIT_REF := $(PDK_ROOT)/sky130A/libs.ref
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
-FLOW_STAGES := synth scan floorplan pins pdn taps place repair detail chains cts groute droute extract eco resize mend final gds
+FLOW_STAGES := synth scan floorplan pins pdn taps place repair detail chains cts groute droute extract eco mend final gds
 
 export FLOW_DIR := flow
 export FLOW_OUT := $(FLOW_BUILD)/lra
@@ -27,7 +27,7 @@ COMMON := flow/kit.tcl flow/settings.tcl $(LIB_SS) $(LIB_FF) $(TECH_LEF) $(CELL_
 TIMING := flow/parasitics.tcl flow/report.tcl constraints/lra_flow.sdc constraints/lra_clock.tcl constraints/lra_ports.tcl /opt/signoff/sdc.tcl
 KIT := $(SRAM_LIB) $(SRAM_LIB_FAST) $(SRAM_LEF)
 
-.PHONY: flow flow-ci flow-kit flow-redo flow-image flow-routed flow-extract flow-eco-repair flow-eco flow-resize-repair flow-eco-repair-revision flow-eco-route-revision flow-eco-revision flow-eco-gds flow-image-routed flow-views flow-handoff \
+.PHONY: flow flow-ci flow-kit flow-redo flow-image flow-routed flow-extract flow-eco-repair flow-eco flow-eco-repair-revision flow-eco-route-revision flow-eco-revision flow-eco-gds flow-image-routed flow-views flow-handoff \
 	$(addprefix flow-,$(FLOW_STAGES))
 
 flow: flow-detail flow-image
@@ -94,20 +94,24 @@ flow-extract: flow-droute
 		env RCX_MAX=$(RCX).max.calibre RCX_MIN=$(RCX).min.calibre $(OPENROAD) flow/extract.tcl
 
 # Repair the last slew, setup, hold and antenna faults on the extracted wires, and place the new cells. On the
-# extracted wires slew is repaired 5% under the production revision's 1.0 ns, 37% under the base's 1.5 ns.
+# extracted wires slew is repaired 5% under the production revision's 1.0 ns, 37% under the base's 1.5 ns; the
+# nets that the repair creates are repaired once more by the placement estimate, which a resize stage after the
+# route did until commit 0c676b9.
 PRODUCTION_SLEW_MARGIN := 37
 flow-eco-repair: flow-extract
-	@$(STAGE) eco_repair flow/eco.tcl flow/clocked.tcl flow/reroute.tcl flow/abutment.tcl $(COMMON) $(KIT) $(TIMING) \
+	@$(STAGE) eco_repair flow/eco.tcl flow/frozen.tcl flow/clocked.tcl flow/reroute.tcl flow/abutment.tcl $(COMMON) $(KIT) $(TIMING) \
 		$(FLOW_OUT)/droute.odb $(FLOW_OUT)/droute_slow.spef $(FLOW_OUT)/droute_fast.spef $(FLOW_OUT)/reports/droute.drc.rpt -- \
 		env ECO_SLEW_MARGIN=$(PRODUCTION_SLEW_MARGIN) $(OPENROAD) flow/eco.tcl
 
 # Route the changed nets in a session that holds the other nets' wires as fixed shapes, and read the result back
-# into a database. The clock nets stay held unless their pins changed. lra routes every other signal net again:
-# with the registers at their pins, the post-route repair changed 3,563 nets, and their route with the 3,488
-# held nets beside the changed cells stood at 1,364 markers after 20 rounds (record "Registers at their pins");
-# on the earlier placement a route of 797 nets stood at about 270 east of the middle macro row (record
-# "Routing on a routed database"). Each later pass also routes the held nets within 3 um of the last pass's
-# markers.
+# into a database. The clock nets stay held unless their pins changed. lra's post-route repair routes every net
+# again but the tree's trunk (the nets with a non-default rule), after diodes on the global route's antenna
+# faults; its antenna round routes every net once more (record "Routing every net after the repair"). A route
+# of the changed nets alone does not converge there: the repair changed 3,563 nets, and their route with the
+# 3,488 held nets beside the changed cells stood at 1,364 markers after 20 rounds; the route of every signal
+# net with every clock net held stood at 145 markers after 20 rounds, and at 302 after its antenna round, in
+# 6,299 s, 297 of them on met1 against held clock wires (record "Registers at their pins"). Each later pass
+# also routes the held nets within 3 um of the last pass's markers.
 HELD_ROUNDS ?= 20
 HELD_THREADS ?= 12
 HELD := flow/held_route.py flow/held_merge.tcl flow/supplies.tcl flow/settings.tcl $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
@@ -116,16 +120,7 @@ held_route = env HELD_DEF=$(1).def HELD_NETS=$(1).nets HELD_CELLS=$(1).cells HEL
 	HELD_THREADS=$(HELD_THREADS) HELD_ANTENNA_ROUNDS=$(or $(6),1) sh -c 'python3 flow/held_route.py && $(OPENROAD) flow/held_merge.tcl'
 flow-eco: flow-eco-repair
 	@$(STAGE) eco $(HELD) $(addprefix $(FLOW_OUT)/eco_placed.,def nets cells) -- \
-		$(call held_route,$(FLOW_OUT)/eco_placed,$(FLOW_OUT)/eco,$(FLOW_OUT)/reports/eco.drc.rpt,all,4)
-
-# Resize the drivers that the post-route repair sized without wires, and route their nets around the held wires
-# in one pass: a second pass, with the nets near the first one's 43 markers freed, stood at 211 after ten rounds.
-flow-resize-repair: flow-eco
-	@$(STAGE) resize_repair flow/resize.tcl flow/frozen.tcl flow/clocked.tcl flow/reroute.tcl flow/abutment.tcl $(COMMON) $(KIT) $(TIMING) \
-		$(FLOW_OUT)/eco.odb -- $(OPENROAD) flow/resize.tcl
-flow-resize: flow-resize-repair
-	@$(STAGE) resize $(HELD) $(addprefix $(FLOW_OUT)/resize_placed.,def nets cells) -- \
-		$(call held_route,$(FLOW_OUT)/resize_placed,$(FLOW_OUT)/resize,$(FLOW_OUT)/reports/resize.drc.rpt,changed,1)
+		$(call held_route,$(FLOW_OUT)/eco_placed,$(FLOW_OUT)/eco,$(FLOW_OUT)/reports/eco.drc.rpt,all,1)
 
 # Mend a routed database on its extracted wires: repair the slew and capacitance faults that the extraction
 # shows, buffer SRAM inputs over their limit, and route the changed nets with those of every marker of the
@@ -147,12 +142,12 @@ $(1): $(1)-repair
 		$$(call held_route,$$(FLOW_OUT)/$(5)_placed,$$(FLOW_OUT)/$(5),$$(FLOW_OUT)/reports/$(3).drc.rpt,changed,$(or $(8),1),3)
 endef
 
-# Mend the resized route twice: on the resize run the first round left 4 of 26 markers and no antenna fault,
-# and the second, on those markers' 7 nets, left none that sign-off counts (record "Mending the routed database")
+# Mend the repaired route twice: on the resize run the first round left 4 of 26 markers and no antenna fault,
+# and the second, on those markers' 7 nets, left none that sign-off counts (record "Mending the routed database").
 # Both keep the base's own limits with 5% margin: toward the production revision's 0.95 ns, the first changed
 # 808 nets after the resized route with the registers at their pins, and the route of those nets with the held
 # nets beside them stood at 743 markers after 16 rounds (record "Registers at their pins").
-$(eval $(call mend_stages,flow-mend,flow-resize,mend,resize,mend))
+$(eval $(call mend_stages,flow-mend,flow-eco,mend,eco,mend))
 $(eval $(call mend_stages,flow-mend-again,flow-mend,mend_again,mend,mend_again))
 
 # Fill the repaired route

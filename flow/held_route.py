@@ -195,7 +195,10 @@ for net in block.getNets():
     shapes = wire_shapes(net.getWire())
     if net.getSigType() == "CLOCK":
         clock.append(name)
-    if env["HELD_RELEASE"] == "all" and net.getSigType() != "CLOCK":
+    # Routing every net leaves only the tree's trunk (the nets with a non-default rule) held: on the registers
+    # at their pins, holding every clock net as well stood at 145 markers after 20 rounds, and at 302 after
+    # the antenna round, 297 of them signal wires on met1 against held clock leaf wires.
+    if env["HELD_RELEASE"] == "all" and net.getNonDefaultRule() is None:
         routed.add(name)
     if name not in routed and net.getSigType() != "CLOCK":
         for shape in shapes:
@@ -256,6 +259,11 @@ foreach {{layer adjustment}} $route_adjustments {{
 global_route -allow_congestion -congestion_report_file {report}.congestion
 """)
 log("global route done")
+
+# Routing every net, protect the global route's antenna faults with diodes first, as the global route stage does
+if env["HELD_RELEASE"] == "all":
+    design.evalTclString("repair_antennas $antenna_diode -iterations 5 -ratio_margin 30")
+    log("antenna repair on the global route done")
 design.evalTclString(f"detailed_route -output_drc {report} -droute_end_iter {rounds} -verbose 1")
 log("detailed route done")
 

@@ -1,13 +1,13 @@
 # Mend a routed database on its extracted wires
 #
-# The resize stage repairs by the placement estimate, which reads some routed nets shorter than they are: on
-# the resize run 3 pins stayed over 1.5 ns at ss, 1 over its capacitance limit and 1 SRAM input over the
-# view's 0.5 ns, each on the extracted route. The routes before it also left markers, most of them signal
-# wires against held clock wires beside cells that a repair had changed, and antenna faults that one round of
-# diodes did not clear. This stage reads the extracted route, repairs the electrical faults that it shows,
-# buffers each SRAM input that stays over its limit beside the pin, and writes the change together with the
-# nets of every marker of the router's own check, clock nets among them, and of every antenna fault, for a
-# route around the held wires.
+# The post-route repair's last pass repairs by the placement estimate, which reads some routed nets shorter
+# than they are: on the resize run 3 pins stayed over 1.5 ns at ss, 1 over its capacitance limit and 1 SRAM
+# input over the view's 0.5 ns, each on the extracted route. The routes before it also left markers, most of
+# them signal wires against held clock wires beside cells that a repair had changed, and antenna faults that
+# one round of diodes did not clear. This stage reads the extracted route, repairs the electrical faults that
+# it shows, buffers each SRAM input that stays over its limit beside the pin, and writes the change together
+# with the nets of every marker of the router's own check, clock nets among them, and of every antenna fault,
+# for a route around the held wires.
 #
 # MEND_FROM names the routed database under the output folder, MEND_RC the extracted parasitics of that
 # database, and MEND_TO the change that this stage writes.
