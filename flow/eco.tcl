@@ -69,21 +69,18 @@ set eco_setup_margin 0.05
 set eco_hold_margin 0.07
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
 
 # The nets that the repair creates have no extracted parasitics and are timed as if they had no wire
 # (EST-0027), which gave repeaters of 0.3 to 1.6 mm nets the smallest masters. Repair once more by the
 # placement estimate, under which those nets show their length, with the placement's margin and the clock nets
-# held, as a stage after the route once did (record "Repeaters sized without wires"); then read the extracted
-# parasitics again for the timing repair.
+# held, as a stage after the route once did (record "Repeaters sized without wires"). It comes last: the
+# setup repair after it stopped on GRT-0703 (a pin that the incremental global route does not reach).
 set clock_nets [hold_clock_nets]
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 release_clock_nets $clock_nets
-foreach corner {slow fast} {
-    read_spef -corner $corner $out/droute_$corner.spef
-}
-repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
 place_changes $masters eco
 
 # Separate the cell pairs that break npc.2 where they abut
