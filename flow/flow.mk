@@ -170,8 +170,11 @@ flow-image-routed: flow-final
 
 flow-routed: flow-gds flow-image-routed
 
-# Production revision: repair the base's final database to the production limits, route the changed nets
-# around the held wires, fill, and stream its layout
+# Production revision: repair the base's final database to the production limits, route every net again but
+# the tree's trunk as the post-route repair does, fill, and stream its layout. A route of the changed nets
+# alone around the held wires stood still on this placement: the post-route repair's 297 changed nets stood
+# at 122 to 132 markers after 20 rounds, every one a routed wire on met1 against a held via at a pin beside it
+# (record "Routing every net after the repair").
 ECO_OUT := $(FLOW_OUT)/eco
 flow-eco-repair-revision: flow-views
 	@mkdir -p $(ECO_OUT)
@@ -181,7 +184,7 @@ flow-eco-repair-revision: flow-views
 
 flow-eco-route-revision: flow-eco-repair-revision
 	@$(STAGE) lra_eco_route $(HELD) $(addprefix $(ECO_OUT)/lra_eco_placed.,def nets cells) -- \
-		$(call held_route,$(ECO_OUT)/lra_eco_placed,$(ECO_OUT)/lra_eco_routed,$(FLOW_OUT)/reports/lra_eco.drc.rpt,changed,4)
+		$(call held_route,$(ECO_OUT)/lra_eco_placed,$(ECO_OUT)/lra_eco_routed,$(FLOW_OUT)/reports/lra_eco.drc.rpt,all,1)
 
 # Mend the ECO's markers and antenna faults twice, as the base's mend stages do. Its slew repair stays off: on
 # the resize run's ECO it changed 89 cells in the congested region east of the middle macro row, and the route
