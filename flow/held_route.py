@@ -184,6 +184,16 @@ if "HELD_PASS_MARKERS" in env:
                         for line in handle if line.strip()]
     marker_bins = bin_index(marker_boxes, bin_size)
     log(f"{len(marker_boxes)} marker boxes from the last pass, widened by {reach} um")
+# A clock leaf net drives a register, a clock gate or a macro; the nets between the tree's buffers keep their
+# wires, and so their delays
+tree_cell = re.compile(r"__(clkbuf|clkinv|clkinvlp|buf|inv|bufinv|diode)_")
+
+
+def leaf_net(net):
+    return any(not iterm.isOutputSignal() and not tree_cell.search(iterm.getInst().getMaster().getName())
+               for iterm in net.getITerms())
+
+
 held = {}
 clock = []
 crossing = 0
@@ -195,10 +205,11 @@ for net in block.getNets():
     shapes = wire_shapes(net.getWire())
     if net.getSigType() == "CLOCK":
         clock.append(name)
-    # Routing every net leaves only the tree's trunk (the nets with a non-default rule) held: on the registers
-    # at their pins, holding every clock net as well stood at 145 markers after 20 rounds, and at 302 after
-    # the antenna round, 297 of them signal wires on met1 against held clock leaf wires.
-    if env["HELD_RELEASE"] == "all" and net.getNonDefaultRule() is None:
+    # Routing every net holds only the clock nets between buffers: on the registers at their pins, holding
+    # every clock net stood at 145 markers after 20 rounds, and at 302 after the antenna round, 297 of them
+    # signal wires on met1 against held clock leaf wires. Freeing the whole tree moved its nets to met3 and
+    # met4 and took fast-corner hold from +0.003 to -0.264 ns, so only the leaf nets are routed again.
+    if env["HELD_RELEASE"] == "all" and net.getNonDefaultRule() is None and (net.getSigType() != "CLOCK" or leaf_net(net)):
         routed.add(name)
     if name not in routed and net.getSigType() != "CLOCK":
         for shape in shapes:
@@ -246,6 +257,14 @@ for name, (net, shapes) in held.items():
     net.setSpecial()
 log(f"{len(held)} nets held as special wiring, {sum(len(r) for r in rects.values())} patches among them")
 
+# Route the clock leaf nets on the signal layers, as the global route stage does, where the timing libraries
+# tell the router which nets reach registers. Here every clock net would take met3 and met4: with the leaf
+# nets there, a trunk net resized by the repair took a 1.5 mm detour on met4.
+leaves = [block.findNet(name) for name in routed if block.findNet(name).getSigType() == "CLOCK" and leaf_net(block.findNet(name))]
+for net in leaves:
+    net.setSigType("SIGNAL")
+log(f"{len(leaves)} clock leaf nets routed on the signal layers")
+
 # Route the remaining nets globally and in detail
 threads = env["HELD_THREADS"]
 report = env["HELD_REPORT"]
@@ -277,6 +296,8 @@ for antenna_round in range(int(env["HELD_ANTENNA_ROUNDS"])):
 design.evalTclString(f"check_antennas -report_file {report}.antenna")
 
 # Splice the routed nets into the original DEF, beside the held nets' own wiring
+for net in leaves:
+    net.setSigType("CLOCK")
 routed_def = env["HELD_OUT"] + ".routed"
 design.evalTclString(f"write_def {routed_def}")
 new_head, new_order, new_entries, new_tail = def_sections(routed_def)
