@@ -257,6 +257,29 @@ for name, (net, shapes) in held.items():
     net.setSpecial()
 log(f"{len(held)} nets held as special wiring, {sum(len(r) for r in rects.values())} patches among them")
 
+# Lock the cells of the held nets before each antenna repair, whose legalization of the diodes moves the cells
+# beside them and would leave the held wires off their pins (90 held clock nets so, on the first route that
+# held the clock nets between buffers). The repair sets the cells that it works on back to PLACED.
+placements = {}
+for net, shapes in held.values():
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        placements.setdefault(inst.getName(), (inst, inst.getPlacementStatus()))
+movable = [(inst, status) for inst, status in placements.values() if status in ("PLACED", "NONE", "UNPLACED", "SUGGESTED")]
+
+
+def lock_held_cells():
+    for inst, status in movable:
+        inst.setPlacementStatus("LOCKED")
+
+
+def moved_held_cells():
+    return [inst.getName() for inst, status in movable if inst.getLocation() != locations[inst.getName()]]
+
+
+locations = {inst.getName(): inst.getLocation() for inst, status in movable}
+log(f"{len(movable)} cells of the held nets locked during the antenna repairs")
+
 # Route the clock leaf nets on the signal layers, as the global route stage does, where the timing libraries
 # tell the router which nets reach registers. Here every clock net would take met3 and met4: with the leaf
 # nets there, a trunk net resized by the repair took a 1.5 mm detour on met4.
@@ -281,6 +304,7 @@ log("global route done")
 
 # Routing every net, protect the global route's antenna faults with diodes first, as the global route stage does
 if env["HELD_RELEASE"] == "all":
+    lock_held_cells()
     design.evalTclString("repair_antennas $antenna_diode -iterations 5 -ratio_margin 30")
     log("antenna repair on the global route done")
 design.evalTclString(f"detailed_route -output_drc {report} -droute_end_iter {rounds} -verbose 1")
@@ -290,6 +314,7 @@ log("detailed route done")
 for antenna_round in range(int(env["HELD_ANTENNA_ROUNDS"])):
     if design.evalTclString("check_antennas") == "0":
         break
+    lock_held_cells()
     design.evalTclString("repair_antennas $antenna_diode -ratio_margin 10")
     design.evalTclString(f"detailed_route -output_drc {report} -droute_end_iter {rounds} -verbose 1")
     log(f"antenna round {antenna_round + 1} done")
@@ -298,6 +323,11 @@ design.evalTclString(f"check_antennas -report_file {report}.antenna")
 # Splice the routed nets into the original DEF, beside the held nets' own wiring
 for net in leaves:
     net.setSigType("CLOCK")
+for inst, status in movable:
+    inst.setPlacementStatus(status)
+moved = moved_held_cells()
+if moved:
+    sys.exit(f"held_route: {len(moved)} cells of held nets moved, e.g. {moved[0]}")
 routed_def = env["HELD_OUT"] + ".routed"
 design.evalTclString(f"write_def {routed_def}")
 new_head, new_order, new_entries, new_tail = def_sections(routed_def)
