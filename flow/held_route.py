@@ -205,11 +205,11 @@ for net in block.getNets():
     shapes = wire_shapes(net.getWire())
     if net.getSigType() == "CLOCK":
         clock.append(name)
-    # Routing every net holds only the clock nets between buffers: on the registers at their pins, holding
-    # every clock net stood at 145 markers after 20 rounds, and at 302 after the antenna round, 297 of them
-    # signal wires on met1 against held clock leaf wires. Freeing the whole tree moved its nets to met3 and
-    # met4 and took fast-corner hold from +0.003 to -0.264 ns, so only the leaf nets are routed again.
-    if env["HELD_RELEASE"] == "all" and net.getNonDefaultRule() is None and (net.getSigType() != "CLOCK" or leaf_net(net)):
+    # Routing every net holds only the tree's trunk (the nets with a non-default rule): on the registers at
+    # their pins, holding every clock net stood at 145 markers after 20 rounds, and at 302 after the antenna
+    # round, 297 of them signal wires on met1 against held clock leaf wires. Holding the nets between the
+    # tree's buffers as well left 7 clock gates moved off their held output wires by the antenna repair.
+    if env["HELD_RELEASE"] == "all" and net.getNonDefaultRule() is None:
         routed.add(name)
     if name not in routed and net.getSigType() != "CLOCK":
         for shape in shapes:
@@ -258,8 +258,9 @@ for name, (net, shapes) in held.items():
 log(f"{len(held)} nets held as special wiring, {sum(len(r) for r in rects.values())} patches among them")
 
 # Lock the cells of the held nets before each antenna repair, whose legalization of the diodes moves the cells
-# beside them and would leave the held wires off their pins (90 held clock nets so, on the first route that
-# held the clock nets between buffers). The repair sets the cells that it works on back to PLACED.
+# beside them and would leave the held wires off their pins (90 held clock nets so, on a route that held the
+# clock nets between buffers). The repair still moves the cells whose inputs it works on, so a cell of a held
+# net that moved stops the stage.
 placements = {}
 for net, shapes in held.values():
     for iterm in net.getITerms():
@@ -280,9 +281,9 @@ def moved_held_cells():
 locations = {inst.getName(): inst.getLocation() for inst, status in movable}
 log(f"{len(movable)} cells of the held nets locked during the antenna repairs")
 
-# Route the clock leaf nets on the signal layers, as the global route stage does, where the timing libraries
-# tell the router which nets reach registers. Here every clock net would take met3 and met4: with the leaf
-# nets there, a trunk net resized by the repair took a 1.5 mm detour on met4.
+# Route the clock leaf nets on the signal layers, where the global route stage put them. Here every clock net
+# would take met3 and met4: with the leaf nets there, a trunk net resized by the repair took a 1.5 mm detour
+# on met4 and fast-corner hold fell from +0.003 to -0.264 ns.
 leaves = [block.findNet(name) for name in routed if block.findNet(name).getSigType() == "CLOCK" and leaf_net(block.findNet(name))]
 for net in leaves:
     net.setSigType("SIGNAL")
