@@ -82,8 +82,8 @@ Findings
    * - 10
      - A base repaired only to 1.5 ns and 40 ps leaves two cells between 1.0 and 1.5 ns on each of about 690 long bus bits. That is about 1,400 changes, above the ECO's 3% (about 1,290 logic instances at the synthesized size).
      - medium
-     - The base flow repairs data nets toward 1.0 ns, and hold with 20 ps of extra margin where that is cheap. The 3% counts logic instances only. Since release 1.0 the post-route repair, which every signal net's route follows, repairs slew toward 0.95 ns; the mend rounds, whose routes take only the changed nets, keep the base's limits, because toward 0.95 ns the first changed 808 nets and their route did not converge (run record "Registers at their pins").
-     - the own ECO change count of ``make signoff``: 690 of 61,352 instances (1.12%) on the closing run; 277 in the release run, whose base repairs toward 1.0 ns and with 70 ps of hold margin; 1,111 of 63,441 (1.75%) in the resize run, of which 221 by the script and 890 diodes of its route's antenna round; 1,465 of 63,451 (2.31%) in the mend run, whose ECO repairs transition with 5% margin (544 by the script, 921 diodes); 1,466 in the setup run, whose setup round sized one more repeater; 1,470 (2.32%) in the release 1.0 run, whose keep round sized 11 drivers, 4 of which no earlier round had added or resized
+     - The base flow repairs data nets toward 1.0 ns, and hold with 20 ps of extra margin where that is cheap. The 3% counts logic instances only. Since release 1.0 the post-route repair, which a route of every net but the clock trunk follows, repairs slew toward 0.95 ns; the mend rounds, whose routes take only the changed nets, keep the base's limits, because toward 0.95 ns the first changed 808 nets and their route did not converge (run record "Registers at their pins").
+     - the own ECO change count of ``make signoff``: 690 of 61,352 instances (1.12%) on the closing run; 277 in the release run, whose base repairs toward 1.0 ns and with 70 ps of hold margin; 1,111 of 63,441 (1.75%) in the resize run, of which 221 by the script and 890 diodes of its route's antenna round; 1,465 of 63,451 (2.31%) in the mend run, whose ECO repairs transition with 5% margin (544 by the script, 921 diodes); 1,466 in the setup run, whose setup round sized one more repeater; 1,470 (2.32%) in the release 1.0 run, whose keep round sized 11 drivers, 4 of which no earlier round had added or resized; no build of the flow with the registers at their pins has reached the count yet
      - passes
    * - 11
      - The unit estimates sum to about 29,000 cells at a depth of 16, and a depth of 24 adds only about 4,000, so the allowed range cannot reach 36,000 by the plan's own numbers.

@@ -40,6 +40,10 @@ release-1 lra_eco   ca6e553  ECO, GDS      +0.130              0          +0.032
 pins global         537494a  global route  -0.243              -0.342     -0.128             0           not routed  602,524
 pins routed         537494a  detail route  -0.560              -0.712     +0.003             0           0           621,325
 pins mend           b3223df  mend rounds   not read            not read   not read           0           see record  not read
+all-route 1         5c71fd7  repair route  -0.315              -5.338     -0.264             0           0           not read
+all-route 2         d948d4a  repair route  not read            not read   not read           0           24          not read
+all-route 3         cc4230d  repair route  not read            not read   not read           0           stopped     not read
+all-route 4         ddcb700  repair route  -0.356              -0.356     -0.130             0           0           not read
 ==================  =======  ============  ==================  =========  =================  ==========  ==========  ===============
 
 Placement timing uses ideal clocks, and placement is detailed placement. Overflow is the three-round
@@ -59,7 +63,8 @@ commit's only in those settings. Records: "First synthesis and the elastic-buffe
 "First routing pass", "First sign-off run", "Second routing pass", "Third routing pass", "Routing on a routed
 database", "Closing flow", "Release run", "Repeaters sized without wires" and "Mending the routed
 database", "Closing the production revision on its extracted wires", "Meeting the production revision's
-setup by sizing", "The flow from an empty build folder", "Sizing drivers on their routed wires" and "Release 1.0". The closing rows are the sign-off's figures of the closing run (flow at
+setup by sizing", "The flow from an empty build folder", "Sizing drivers on their routed wires", "Release 1.0", "Registers at their pins" and "Routing every net after
+the repair". The closing rows are the sign-off's figures of the closing run (flow at
 26c1f46 through the detailed route, finished at 73255bf); their DRC figure is the router's count, and the
 lra_eco row's hold is at 60 ps of uncertainty. The release rows are the sign-off's figures of the release run
 (record "Release run": flow at 26c1f46 through the extraction of the detailed route, post-route repair and route
@@ -88,4 +93,8 @@ an empty build folder (record "The flow from an empty build folder": ``make flow
 clone brought to d7b206a while it ran, sign-off with ``--record`` at d7b206a); its DRC figure is the sign-off's
 routing check. The pins rows are the build of the placement with the registers at their pins (record
 "Registers at their pins"): its global route and its extracted detailed route by the flow's own reports, and
-its mend rounds, which route only changed nets and left markers; no sign-off was run on it.
+its mend rounds, which route only changed nets and left markers; no sign-off was run on it. The all-route rows
+are the build of record "Routing every net after the repair", which ran from an empty build folder with the
+placement of the pins rows, each row's route at its commit: their setup and hold figures are the first mend
+round's reading of the extracted route, before its repair, and their DRC figure is the route's own count after
+its antenna round; all-route 3 stopped when the antenna repair had moved cells of held nets.

@@ -1,0 +1,156 @@
+Routing every net after the repair
+==================================
+
+The build of the registers at their pins (record "Registers at their pins") routed every signal net after the
+post-route repair around the held clock nets, and the rounds after it routed only their changed nets around
+the held wires. None of them reached a clean route. This record reads where their markers stand and changes
+the routes after the post-route repair and the production ECO.
+
+Where the markers stand
+-----------------------
+
+The route of every signal net in that build (commits 537494a to b3223df) ended at 302 markers after its
+antenna round, which placed 2,501 diodes on 709 nets and routed every signal net once more. 297 of the
+markers name a clock net, and every one of those lies on met1 beside a register: a signal wire against a held
+clock leaf wire at the register's pins. The held clock nets leave the router no way to move either wire.
+
+The held route's own report also counts its conflicts with the held wiring. The mend stage checks the merged
+database with the router's own check, and on that build it counted 123 markers above li1 after the first mend
+round and 43 after the second. Two more rounds, run only in that scratch build, left 25 and 16. Release 1.0's
+rounds had left 36, 10 and none.
+
+Trials
+------
+
+The trials ran in a scratch build that took that build's stages through the extraction of the detailed route,
+with the flow scripts of main and routing at 12 threads.
+
+- Every net without a non-default rule was routed again, clock leaf nets among them, so that only the three
+  trunk nets of the clock tree stayed held. Before the detailed route, the global route's antenna faults got
+  diodes (``repair_antennas -iterations 5 -ratio_margin 30``: 4 nets, 14 diodes). With the antenna round left
+  out, the route reached no marker in 1,367 s, and 135 nets stood over an antenna ratio.
+- On that clean route, the resize stage's changes (297 nets) were routed around the held wires, 655 nets in
+  all with the held nets beside the changed cells. The route stood at 122 to 132 markers in its last rounds
+  up to round 20, and at 261 after its antenna round. Its markers were all between routed and held wires on met1
+  at cell pins (for example on pin ``B1`` of the ``a222oi_1`` cell ``_35756_``, between the held vias on
+  ``A1`` and ``B2``).
+- The same route with the held nets of every cell that a routed net reaches also routed (1,873 nets) stood at
+  301 markers at round 20. This was not kept.
+
+A route of the changed nets alone thus stands still wherever a changed pin sits between held vias, which on
+this placement is where the registers and the repair's cells are dense. A change of about 100 cells was not
+tried on its own, since the 297-net change already stood still.
+
+Changes
+-------
+
+- The route after the post-route repair routes every net but the trunk, after diodes on the global route's
+  antenna faults, and keeps its antenna round, which routes every net once more (commit 51cbed2).
+- The resize stage and its route are folded into the post-route repair: after its timing repair it repairs
+  slew once more by the placement estimate with every clock net held (commits 51cbed2 and 8a4177b). Before,
+  with that repair ahead of the setup repair, the setup repair stopped on ``GRT-0703``.
+- The mend rounds follow the post-route repair's route directly.
+- The production ECO's route routes every net but the trunk in the same way (commit 5c71fd7), since a route of
+  its changed nets around the held wires would meet the same held vias.
+
+Clock nets in the route of every net
+------------------------------------
+
+The first build of these changes (commit 5c71fd7, in the release build folder) routed every net but the
+trunk after the post-route repair and reached no marker after its antenna round, which placed 287 diodes, in
+2,417 s. The first mend round's extraction then read setup at -0.315 ns at ss and hold at -0.524 ns at ss and
+-0.264 ns at ff (+0.003 ns at ff before the repair). The worst hold paths are scan hops between links 2, 3
+and 0, whose capture clock arrived 0.55 ns late through ``clk_trunk_north_west_2``.
+
+In the route session the global router put every clock net that it routed on the clock layers met3 and met4,
+while after the groute stage the leaf nets lie on met1 and met2. The route session reads no timing libraries,
+which is the likely reason that the router no longer tells leaf nets apart. Wire length (um) by layer, from the stored wires of the detailed route and of the new route:
+
+==============================  ===============  ======  ======  ======  ======
+Net                             Route            met1    met2    met3    met4
+==============================  ===============  ======  ======  ======  ======
+``clk_trunk_north_west_2_out``  detailed route   132     277     1,017   52
+``clk_trunk_north_west_2_out``  new route        236     40      1,024   1,465
+``clk_trunk_tap_17_out``        detailed route   13      90      722     66
+``clk_trunk_tap_17_out``        new route        17      24      766     253
+``clkbuf_gate_33506_1_out``     detailed route   195     237     0       0
+``clkbuf_gate_33506_1_out``     new route        6       55      181     207
+==============================  ===============  ======  ======  ======  ======
+
+The trunk net is routed again in any case, since the repair sized its driver, but with the leaf nets on
+met3 and met4 it took a 1.5 mm detour on met4, and its capacitance at ff rose from 0.197 to 0.360 pF.
+Holding the nets between the tree's buffers
+-------------------------------------------
+
+Commit d948d4a held the clock nets between buffers (354 nets, the trunk's among them) and routed only the
+1,007 leaf nets that reach a register, a clock gate or a macro, on the signal layers; their type is set back
+to clock before the result is written. The route stood at 12 markers after 20 rounds (2,139 s) and at 24
+after its antenna round (2,846 s). The first mend round's extraction then warned on 90 held clock nets::
+
+    [WARNING RCX-0114] Net 53255 clk_trunk_north_west_0_out does not start from an iterm or a bterm.
+
+and the mend stage stopped on the parasitics that it wrote (``STA-1670``, a net with an empty ``*CONN``
+section, ``clknet_0_clk_cluster_17_out``). The held wires were the same as before the route, but their cells
+were not: ``clkbuf_0_clk_cluster_17_out`` stood at y = 280.16 um in the route's result against 293.76 um
+before it, and the trunk inverter ``clk_trunk_north_west_0`` 6 um east. The antenna repair in the route
+session legalizes its diodes and moves the cells beside them, and a held wire stays where its pin was.
+
+Commit cc4230d locked the cells of every held net during each antenna repair and made the stage stop if one
+of them moved. The route took 3,229 s to its 20th round (10 markers) and its antenna round ended at 20; then
+the stage stopped at 4,208 s::
+
+    held_route: 7 cells of held nets moved, e.g. g_link\[0\].u_rx.u_buffer.g_word\[1\].u_gate.u_cell
+
+The repair sets its own placement status on the cells whose inputs it protects (its source shows this), so the
+lock does not hold them, and these clock gates have a routed input and a held output. Commit ddcb700 routes
+the nets between the tree's buffers again, keeps the leaf nets on the signal layers and holds only the
+unchanged trunk nets (3 here, 29 cells locked). A trunk cell can still move if the repair works on its input
+net, and the stage then stops.
+
+Commit ddcb700 gave the cleanest route so far: no marker after 14 rounds, 275 diodes and no marker after its
+antenna round, 3,018 s in all, no cell of a held net moved, and no extraction warning. The mend round's
+check of the merged database counted 3 markers above li1. Its reading of the extracted route, before its own
+repair::
+
+    report: slow setup wns -0.356 ns tns -0.356 ns
+    slow hold wns -0.112 ns tns -1.748 ns
+    fast setup wns 4.985 ns tns 0.000 ns
+    fast hold wns -0.130 ns tns -2.920 ns
+
+The worst setup path is the release counter's into link 5's receiver, which the post-route repair had taken
+to +0.005 ns by its own estimate. The worst hold path at ff, ``g_link[9].u_rx.u_buffer.words[64]_reg`` to
+``g_link[9].u_rx.header_crossing[6]_reg``, has its capture clock 0.395 ns behind its launch clock, so the
+route of the nets between the tree's buffers still moves the skew by more than the post-route repair's
+70 ps of hold margin. The mend rounds repair neither setup nor hold, so ``lra`` from this route would miss
+both in sign-off.
+
+==========================  ==============  ===============  ================  ===============
+Route after the repair      time (s)        router markers   setup at ss (ns)  hold at ff (ns)
+==========================  ==============  ===============  ================  ===============
+5c71fd7, all but trunk      2,417           0                -0.315            -0.264
+d948d4a, leaves only        2,846           24               not read          not read
+cc4230d, leaves, locked     stopped, 4,208  20               not read          not read
+ddcb700, all but trunk      3,018           0                -0.356            -0.130
+==========================  ==============  ===============  ================  ===============
+
+Router markers are the route's own count after its antenna round; setup and hold are the first mend round's
+reading of the extracted route. Before the route, the post-route repair's estimate was +0.005 ns of setup and
+hold repaired with 70 ps of margin.
+
+Next steps
+----------
+
+- Hold the nets between the tree's buffers and route the held nets of the cells that an antenna repair moved
+  with the rest, or repair antennas before the route only, so that the tree keeps its wires and its skew.
+- Or repair setup and hold once more on the extracted wires after the route, in the mend rounds, within the
+  bounds of the production revision's change count.
+
+What was not run
+----------------
+
+- The scratch builds' figures come from their stage logs; their databases were not kept.
+- The route of only the changed nets was not taken further, and a change of about 100 cells was not routed.
+- No build of these commits went past the first mend round, so neither revision was built to GDS, timed by
+  sign-off or signed off, and ``lra_eco``'s route of every net but the trunk has not run.
+- That the global router tells clock leaf nets apart by the timing libraries is inferred from where the
+  groute stage put them; the router's source was not read on that point.

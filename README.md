@@ -11,18 +11,27 @@ Release 1.0 is the release run (record "Release 1.0" in `runs/`): `make signoff 
 commit ca6e553, in a clone whose build folder began empty. Every figure below is that run's unless it names
 another. Release 1.0 stays buildable at ca6e553.
 
-The flow on main has changed since then and has not been signed off (record "Registers at their pins"): the
-placement stage holds every port register and every SRAM read register in front of its pin during global
-placement and thins out the box east of the middle macro row and the middle row's gaps; the post-route repair
-and the base's mend rounds repair slew toward 0.95 ns; the post-route repair sizes the clock trunk by timing;
-the stage stamps ignore the parasitics' date line and the stream carries no dates; the handed-off SDC is
-written with its values resolved. A build of that flow (commits 537494a to b3223df, each stage at the commit that last changed it) routed in 1,595 s with no marker (4,334 s before), and
-its route of every signal net after the post-route repair took 6,299 s (10,097 s before), but the routes of
-changed nets around the held wires after it left 266 markers after the resize and 204 and 110 after the two
-mend rounds, against 43, 4 and 0 in release 1.0, so that build has not reached a clean route and has not been
-signed off; `lra_eco` has not been built from it. Its stages from synthesis to GDS took 11,405 s (17,356 s
-before). The flow on main also folds the repeated code that release 1.0 listed; no build has run it yet. Everything in the table and the
-verdicts below is release 1.0's.
+The flow on main has changed since then and has not been signed off. The placement stage holds every port
+register and every SRAM read register in front of its pin during global placement and thins out the box east
+of the middle macro row and the middle row's gaps (record "Registers at their pins"). The post-route repair and
+the base's mend rounds repair slew toward 0.95 ns, and the post-route repair sizes the clock trunk by timing
+and repairs the nets that it adds once more by the placement estimate, which a resize stage after the route
+did before. The routes after the post-route repair and after the production ECO route every net again but
+the clock trunk, with the clock leaf nets on the signal layers (record "Routing every net after the repair").
+The stage stamps ignore the parasitics' date line, the stream carries no dates, and the handed-off SDC is
+written with its values resolved.
+
+A release build of that flow (`make signoff SIGNOFF_ARGS=--record` in the project folder, from an empty build
+folder, started at 5c71fd7 and run again at d948d4a, cc4230d and ddcb700 in the same folder, each time from
+the stage that the commit changed) ran synthesis to the post-route repair in 4,292 s, with no marker after the
+detailed route (2,104 s). Its route after the post-route repair did not yet give a database that the rest of
+the flow could use: with every clock net but the trunk routed on met3 and met4 it reached no marker, but fast-
+corner hold fell to -0.264 ns; holding the clock nets between buffers left their cells moved off the held
+wires by the route's antenna repair. At ddcb700, which routes every net but the trunk with the leaf nets on
+the signal layers, the route reached no marker in 3,018 s, but the extracted route read setup at -0.356 ns at
+ss and hold at -0.130 ns at ff, because the tree's routed nets moved the skew, and the mend rounds repair
+neither. The build was stopped in the first mend round. No build of this flow has reached sign-off, and
+`lra_eco` has not been built from it. Everything in the table and the verdicts below is release 1.0's.
 
 - The engineering revision `lra` is **signed off**: SIGNOFF PASS, and the release bars pass.
 - The production revision `lra_eco` is **not signed off**: it misses only its 1.0 ns transition limit (393
@@ -101,6 +110,10 @@ and at the measured input slews is extrapolated.
 
 Open items:
 
+- Main's flow does not yet build an `lra` that can pass sign-off: its route after the post-route repair moves
+  the clock skew (at ddcb700 setup -0.356 ns at ss and hold -0.130 ns at ff on the extracted route), and no
+  stage after it repairs setup or hold (record "Routing every net after the repair"). Release 1.1 has not
+  been built, and no `make signoff` has run from an empty build folder as one command.
 - `lra_eco` is not signed off: it misses transition at ss (393 pins between 1.0 and 1.34 ns; figures in the
   table and in `signoff/pending`).
 - The release run is not one command from empty: the flow takes about 8 hours from an empty build folder, so
@@ -110,15 +123,19 @@ Open items:
   so every stage after an extraction runs again whenever the extraction does. Main's stamps drop the SPEF's
   `*DATE` line and its stream is written without dates (commit 14e7699); no release has been built with them.
 - Routing again on a routed database: a route of only the changed nets with every other net held as fixed
-  wiring does not converge, so the post-route repair of `lra` routes every signal net again around the held
-  clock tree. On release 1.0's placement a route of 797 nets stood at about 270 markers east of the middle
-  macro row; with the registers at their pins, the route of the repair's 3,563 changed nets and 3,488 held
-  nets beside them stood at 1,364 markers after 20 rounds (record "Registers at their pins"). Main's ECO of
-  `lra_eco` routes only its changed nets, which no build has tried yet; release 1.0's routed every signal
-  net. Those routes leave markers, most of them
-  between signal nets and held clock wires beside cells that a repair changed. The mend stages clear them:
-  they list the nets of every marker of the router's own check, clock nets among them, and route them again
-  around the other nets' held wires; clock nets routed so keep their cells, places and sinks.
+  wiring does not converge. On release 1.0's placement a route of 797 nets stood at about 270 markers east of
+  the middle macro row; with the registers at their pins, the route of the repair's 3,563 changed nets and
+  3,488 held nets beside them stood at 1,364 markers after 20 rounds (record "Registers at their pins"), and a
+  route of 297 changed nets on a clean base at 122 to 132, every marker a routed wire against a held via at a
+  pin. Main's post-route repair and production ECO therefore route every net again but the clock trunk
+  (record "Routing every net after the repair"), and a route of about 100 changed cells was not tried. The
+  mend stages still route only their changed and marked nets around the held wires, clock nets among them,
+  which keep their cells, places and sinks. In release 1.0 the post-route repair and the ECO routed every
+  signal net again around the held clock tree.
+- The route session reads no timing libraries, so its global router takes every clock net that it routes to
+  met3 and met4. Main sets the clock leaf nets to signal nets for the route and back afterwards. Its antenna
+  repair moves the cells whose inputs it protects, even when they are locked, so a held wire can be left off
+  its pin; the stage stops when a cell of a held net has moved.
 - `lra_eco` transition, attempts: (1) repair to the limit: 915 pins over 1.0 ns in the resize run,
   on 120 nets, 110 of which the ECO did not change, since its route of every signal net lengthens them;
   (2) a slew repair in the mend stage after that route: it changed 89 cells in the congested region and its
@@ -165,10 +182,10 @@ Open items:
   (closing run's split; the figures of this run differ by under 1 mW in total).
 - Repeated code, folded after the last build: the supply connection rules stand once, in `flow/supplies.tcl`,
   which `flow/pdn.tcl` and `flow/held_merge.tcl` source, and `flow/rounds.tcl` sets only the detailed route's
-  rounds. `flow/resize.tcl` holds the clock nets with the procedures of `flow/frozen.tcl` and counts its
-  changes with `count_changes` in `flow/reroute.tcl`, as `eco/lra_eco.tcl` does. It leaves the masters free,
-  because its repair places clock buffers as repeaters, and only the mend, keep and production ECO stages call
-  `freeze_masters`. Router markers are read by one reader, `read_markers` in `flow/reroute.tcl`, which splits
+  rounds. The post-route repair's second slew repair, which the resize stage made until commit 51cbed2,
+  holds the clock nets with the procedures of `flow/frozen.tcl`, as `eco/lra_eco.tcl` does. It leaves the
+  masters free, because its repair places clock buffers as repeaters, and only the mend, keep and production
+  ECO stages call `freeze_masters`. Router markers are read by one reader, `read_markers` in `flow/reroute.tcl`, which splits
   their sources as text, so bracketed net names keep their escapes. The post-route repair's former Tcl-list
   reader dropped them (72 names on the release run's marker reports). Run alone on copies of the release run's
   inputs, the pdn stage and a held-route merge wrote databases identical to those of the old scripts. The
@@ -199,7 +216,7 @@ check and its self-test, and runs `signoff run signoff/lra.toml --early` on the 
 | `make bench-eb-depth` | the same with `EB_DEPTH` at 8 and at 24 |
 | `make model` | model-checks the slot-ownership protocol with rumur (outside CI, under 2 minutes) |
 | `make flow` | synthesis through detailed placement, with the layout picture |
-| `make flow-routed` | the flow on to scan chains, clock tree, global and detailed routing, extraction, post-route repair and its route, the resize of its weak repeaters, two mend rounds on the extracted route, fill and GDS (`FINAL_FROM=mend` leaves out the second mend round, `FINAL_FROM=resize` both, `FINAL_FROM=eco` the resize too) |
+| `make flow-routed` | the flow on to scan chains, clock tree, global and detailed routing, extraction, post-route repair and its route, two mend rounds on the extracted route, fill and GDS (`FINAL_FROM=mend` leaves out the second mend round, `FINAL_FROM=eco` both) |
 | `make flow-eco-gds` | the production revision `lra_eco` from `lra`'s final database, with its two mend rounds, the setup round and the keep round, to GDS (`ECO_FINAL_FROM=setup` leaves the keep round out, `mend_again` both) |
 | `make flow-handoff`, `make flow-handoff-eco` | each revision's hand-off views in `build/flow/lra/handoff/REVISION`, with the abstract check |
 | `make signoff` | rebuilds both revisions to GDS and their hand-off views, signs both off whole, and runs the project's own checks on both, side by side (`SIGNOFF_ARGS=--record` to record the run; logs in `build/signoff`) |
