@@ -121,8 +121,18 @@ The worst setup path is the release counter's into link 5's receiver, which the 
 to +0.005 ns by its own estimate. The worst hold path at ff, ``g_link[9].u_rx.u_buffer.words[64]_reg`` to
 ``g_link[9].u_rx.header_crossing[6]_reg``, has its capture clock 0.395 ns behind its launch clock, so the
 route of the nets between the tree's buffers still moves the skew by more than the post-route repair's
-70 ps of hold margin. The mend rounds repair neither setup nor hold, so ``lra`` from this route would miss
-both in sign-off.
+70 ps of hold margin. The mend rounds repair neither setup nor hold. The build went on through both mend rounds, whose
+routes of 35 and 7 nets left 24 and no router markers (3 and 6 markers above li1 by the mend stages' check
+before them), to the GDS and the timing views. The flow's timing of the final database on the views'
+parasitics (``make flow-timing``)::
+
+    mode_timing: func ss setup wns -0.379 ns tns -0.379 ns
+    func ss hold wns -0.119 ns tns -1.921 ns
+    func tt hold wns -0.191 ns tns -5.049 ns
+    func ff hold wns -0.132 ns tns -2.995 ns
+
+so ``lra`` from this route would miss setup and hold in sign-off. The build was stopped at its hand-off, and
+no sign-off ran on it.
 
 ==========================  ==============  ===============  ================  ===============
 Route after the repair      time (s)        router markers   setup at ss (ns)  hold at ff (ns)
@@ -137,6 +147,11 @@ Router markers are the route's own count after its antenna round; setup and hold
 reading of the extracted route. Before the route, the post-route repair's estimate was +0.005 ns of setup and
 hold repaired with 70 ps of margin.
 
+.. image:: allroute_routed.png
+
+The picture shows the final cells of the ddcb700 build in the colors of the README's picture; the flow's
+``image_routed`` stage (``flow/image.tcl`` and ``flow/image.py``) drew it.
+
 Next steps
 ----------
 
@@ -150,7 +165,7 @@ What was not run
 
 - The scratch builds' figures come from their stage logs; their databases were not kept.
 - The route of only the changed nets was not taken further, and a change of about 100 cells was not routed.
-- No build of these commits went past the first mend round, so neither revision was built to GDS, timed by
-  sign-off or signed off, and ``lra_eco``'s route of every net but the trunk has not run.
+- The build of ddcb700 reached ``lra``'s GDS and timing views only; it was not timed by sign-off, and
+  ``lra_eco``'s route of every net but the trunk has not run.
 - That the global router tells clock leaf nets apart by the timing libraries is inferred from where the
   groute stage put them; the router's source was not read on that point.

@@ -44,6 +44,7 @@ all-route 1         5c71fd7  repair route  -0.315              -5.338     -0.264
 all-route 2         d948d4a  repair route  not read            not read   not read           0           24          not read
 all-route 3         cc4230d  repair route  not read            not read   not read           0           stopped     not read
 all-route 4         ddcb700  repair route  -0.356              -0.356     -0.130             0           0           not read
+all-route 4 final   ddcb700  GDS           -0.379              -0.379     -0.132             0           0           not read
 ==================  =======  ============  ==================  =========  =================  ==========  ==========  ===============
 
 Placement timing uses ideal clocks, and placement is detailed placement. Overflow is the three-round
@@ -97,4 +98,6 @@ its mend rounds, which route only changed nets and left markers; no sign-off was
 are the build of record "Routing every net after the repair", which ran from an empty build folder with the
 placement of the pins rows, each row's route at its commit: their setup and hold figures are the first mend
 round's reading of the extracted route, before its repair, and their DRC figure is the route's own count after
-its antenna round; all-route 3 stopped when the antenna repair had moved cells of held nets.
+its antenna round; all-route 3 stopped when the antenna repair had moved cells of held nets. The all-route 4
+final row is the flow's own timing of the final database on the views' parasitics (``func`` at ss and ff) and
+the second mend round's route count; no sign-off was run on it.

@@ -30,8 +30,12 @@ corner hold fell to -0.264 ns; holding the clock nets between buffers left their
 wires by the route's antenna repair. At ddcb700, which routes every net but the trunk with the leaf nets on
 the signal layers, the route reached no marker in 3,018 s, but the extracted route read setup at -0.356 ns at
 ss and hold at -0.130 ns at ff, because the tree's routed nets moved the skew, and the mend rounds repair
-neither. The build was stopped in the first mend round. No build of this flow has reached sign-off, and
-`lra_eco` has not been built from it. Everything in the table and the verdicts below is release 1.0's.
+neither. The build went on through both mend rounds (3 markers above li1 by the router's check after the
+route, 6 after the first mend round, and none by the second round's own route count) to the GDS and the timing
+views, where the flow's own timing on the extracted wires reads setup -0.379 ns at ss and hold -0.119, -0.191
+and -0.132 ns at ss, tt and ff in `func`. It was stopped at `lra`'s hand-off, before any sign-off. No build of
+this flow has reached sign-off, and `lra_eco` has not been built from it. Everything in the table and the
+verdicts below is release 1.0's.
 
 - The engineering revision `lra` is **signed off**: SIGNOFF PASS, and the release bars pass.
 - The production revision `lra_eco` is **not signed off**: it misses only its 1.0 ns transition limit (393
@@ -111,8 +115,8 @@ and at the measured input slews is extrapolated.
 Open items:
 
 - Main's flow does not yet build an `lra` that can pass sign-off: its route after the post-route repair moves
-  the clock skew (at ddcb700 setup -0.356 ns at ss and hold -0.130 ns at ff on the extracted route), and no
-  stage after it repairs setup or hold (record "Routing every net after the repair"). Release 1.1 has not
+  the clock skew (at ddcb700 setup -0.379 ns at ss and hold -0.132 ns at ff on the final database's
+  extracted wires, by the flow's own timing), and no stage after it repairs setup or hold (record "Routing every net after the repair"). Release 1.1 has not
   been built, and no `make signoff` has run from an empty build folder as one command.
 - `lra_eco` is not signed off: it misses transition at ss (393 pins between 1.0 and 1.34 ns; figures in the
   table and in `signoff/pending`).
