@@ -131,8 +131,15 @@ parasitics (``make flow-timing``)::
     func tt hold wns -0.191 ns tns -5.049 ns
     func ff hold wns -0.132 ns tns -2.995 ns
 
-so ``lra`` from this route would miss setup and hold in sign-off. The build was stopped at its hand-off, and
-no sign-off ran on it.
+so ``lra`` from this route would miss setup and hold in sign-off. ``lra``'s hand-off views were written and
+passed the abstract check. ``lra_eco``'s ECO then stopped in its setup repair, after its slew repair by the
+placement estimate::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+    Error: lra_eco.tcl, 46 GRT-0703
+
+as the post-route repair did before its placement-estimate repair was moved after the timing repair
+(commit 8a4177b). No sign-off ran on this build.
 
 ==========================  ==============  ===============  ================  ===============
 Route after the repair      time (s)        router markers   setup at ss (ns)  hold at ff (ns)
@@ -159,13 +166,14 @@ Next steps
   with the rest, or repair antennas before the route only, so that the tree keeps its wires and its skew.
 - Or repair setup and hold once more on the extracted wires after the route, in the mend rounds, within the
   bounds of the production revision's change count.
+- Move ``lra_eco``'s placement-estimate slew repair after its timing repair, as in the post-route repair.
 
 What was not run
 ----------------
 
 - The scratch builds' figures come from their stage logs; their databases were not kept.
 - The route of only the changed nets was not taken further, and a change of about 100 cells was not routed.
-- The build of ddcb700 reached ``lra``'s GDS and timing views only; it was not timed by sign-off, and
-  ``lra_eco``'s route of every net but the trunk has not run.
+- The build of ddcb700 reached ``lra``'s hand-off views only; it was not timed by sign-off, and ``lra_eco``'s
+  ECO stopped before its route, so that route has not run.
 - That the global router tells clock leaf nets apart by the timing libraries is inferred from where the
   groute stage put them; the router's source was not read on that point.

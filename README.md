@@ -33,9 +33,10 @@ ss and hold at -0.130 ns at ff, because the tree's routed nets moved the skew, a
 neither. The build went on through both mend rounds (3 markers above li1 by the router's check after the
 route, 6 after the first mend round, and none by the second round's own route count) to the GDS and the timing
 views, where the flow's own timing on the extracted wires reads setup -0.379 ns at ss and hold -0.119, -0.191
-and -0.132 ns at ss, tt and ff in `func`. It was stopped at `lra`'s hand-off, before any sign-off. No build of
-this flow has reached sign-off, and `lra_eco` has not been built from it. Everything in the table and the
-verdicts below is release 1.0's.
+and -0.132 ns at ss, tt and ff in `func`. `lra`'s hand-off views were written and passed the abstract check;
+then `lra_eco`'s ECO stopped in its setup repair on `GRT-0703` (a pin that the incremental global route does
+not reach), as the post-route repair once did. No sign-off ran on this build, and `lra_eco` has not been built
+from this flow. Everything in the table and the verdicts below is release 1.0's.
 
 - The engineering revision `lra` is **signed off**: SIGNOFF PASS, and the release bars pass.
 - The production revision `lra_eco` is **not signed off**: it misses only its 1.0 ns transition limit (393
@@ -116,7 +117,8 @@ Open items:
 
 - Main's flow does not yet build an `lra` that can pass sign-off: its route after the post-route repair moves
   the clock skew (at ddcb700 setup -0.379 ns at ss and hold -0.132 ns at ff on the final database's
-  extracted wires, by the flow's own timing), and no stage after it repairs setup or hold (record "Routing every net after the repair"). Release 1.1 has not
+  extracted wires, by the flow's own timing), and no stage after it repairs setup or hold (record "Routing every net after the repair"). `lra_eco`'s ECO stops on
+  `GRT-0703` in its setup repair on that build. Release 1.1 has not
   been built, and no `make signoff` has run from an empty build folder as one command.
 - `lra_eco` is not signed off: it misses transition at ss (393 pins between 1.0 and 1.34 ns; figures in the
   table and in `signoff/pending`).
