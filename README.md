@@ -25,8 +25,8 @@ A release build of that flow (`make signoff SIGNOFF_ARGS=--record` in the projec
 folder, started at 5c71fd7 and run again at d948d4a, cc4230d and ddcb700 in the same folder, each time from
 the stage that the commit changed) ran synthesis to the post-route repair in 4,292 s, with no marker after the
 detailed route (2,104 s). Its route after the post-route repair did not yet give a database that the rest of
-the flow could use: with every clock net but the trunk routed on met3 and met4 it reached no marker, but fast-
-corner hold fell to -0.264 ns; holding the clock nets between buffers left their cells moved off the held
+the flow could use: with every clock net but the trunk routed on met3 and met4 it reached no marker, but
+fast-corner hold fell to -0.264 ns; holding the clock nets between buffers left their cells moved off the held
 wires by the route's antenna repair. At ddcb700, which routes every net but the trunk with the leaf nets on
 the signal layers, the route reached no marker in 3,018 s, but the extracted route read setup at -0.356 ns at
 ss and hold at -0.130 ns at ff, because the tree's routed nets moved the skew, and the mend rounds repair
