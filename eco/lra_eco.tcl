@@ -35,16 +35,15 @@ set eco_hold_margin 0.05
 set eco_slew_margin 5
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-# The nets that the repair creates have no extracted parasitics and are timed as if they had no wire
-# (EST-0027), which gave the base's repair clkbuf_1 repeaters on nets of up to 1.6 mm. Repair once more by the
-# placement estimate, under which those nets show their length, then read the extracted parasitics again for
-# the timing repair.
-estimate_parasitics -placement
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-read_spef -corner slow $out/views/lra_ss.spef
-read_spef -corner fast $out/views/lra_ff.spef
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
+# The nets that the repair creates have no extracted parasitics and are timed as if they had no wire
+# (EST-0027), which gave the base's repair clkbuf_1 repeaters on nets of up to 1.6 mm. Repair once more by the
+# placement estimate, under which those nets show their length. It comes last, as in the base's post-route
+# repair: the setup repair after it stopped on GRT-0703 (a pin that the incremental global route does not
+# reach) on the ddcb700 build.
+estimate_parasitics -placement
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 place_changes $masters lra_eco
 set separated [fix_abutting $npc_pairs]
 release_clock_nets $clock_nets

@@ -147,8 +147,12 @@ endef
 # Both keep the base's own limits with 5% margin: toward the production revision's 0.95 ns, the first changed
 # 808 nets after the resized route with the registers at their pins, and the route of those nets with the held
 # nets beside them stood at 743 markers after 16 rounds (record "Registers at their pins").
-$(eval $(call mend_stages,flow-mend,flow-eco,mend,eco,mend))
-$(eval $(call mend_stages,flow-mend-again,flow-mend,mend_again,mend,mend_again))
+# Both also mend hold with a delay cell at each endpoint under 50 ps and size the worst setup path's drivers,
+# since the route of every net moves the clock tree's skew: on the ddcb700 build the first mend read hold
+# -0.130 ns at ff and setup -0.356 ns at ss, where the post-route repair had left +0.070 and +0.005 ns.
+BASE_MEND_ENV := MEND_HOLD=1 MEND_SETUP_SIZE=1
+$(eval $(call mend_stages,flow-mend,flow-eco,mend,eco,mend,,$(BASE_MEND_ENV)))
+$(eval $(call mend_stages,flow-mend-again,flow-mend,mend_again,mend,mend_again,,$(BASE_MEND_ENV)))
 
 # Fill the repaired route
 FINAL_FROM ?= mend_again
@@ -186,12 +190,14 @@ flow-eco-route-revision: flow-eco-repair-revision
 	@$(STAGE) lra_eco_route $(HELD) $(addprefix $(ECO_OUT)/lra_eco_placed.,def nets cells) -- \
 		$(call held_route,$(ECO_OUT)/lra_eco_placed,$(ECO_OUT)/lra_eco_routed,$(FLOW_OUT)/reports/lra_eco.drc.rpt,all,1)
 
-# Mend the ECO's markers and antenna faults twice, as the base's mend stages do. Its slew repair stays off: on
-# the resize run's ECO it changed 89 cells in the congested region east of the middle macro row, and the route
-# around the held wires left 209 markers there; without it, one round took the router check's markers from 34
-# to 13 and the antenna faults from 13 to none (record "Mending the routed database").
+# Mend the ECO's markers and antenna faults twice, as the base's mend stages do, with the slew repair on the
+# extracted wires (drivers sized on their wires, far loads buffered) and the hold and setup mends, since the
+# ECO's route of every net lengthens nets and moves the skew as the base's does. The slew repair was off from
+# the resize run on: there it changed 89 cells in the congested region east of the middle macro row, and the
+# route around the held wires left 209 markers there (record "Mending the routed database"); the registers at
+# their pins and the route of every net after the ECO have changed that region since.
 ECO_MEND_SDC := constraints/lra_eco_flow.sdc
-ECO_MEND_ENV := FLOW_SDC=$(ECO_MEND_SDC) MEND_ELECTRICAL=0
+ECO_MEND_ENV := FLOW_SDC=$(ECO_MEND_SDC) MEND_WIRE_SLEW=1 $(BASE_MEND_ENV)
 $(eval $(call mend_stages,flow-eco-mend-revision,flow-eco-route-revision,lra_eco_mend,eco/lra_eco_routed,eco/lra_eco_mend,\
 	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
 $(eval $(call mend_stages,flow-eco-mend-again-revision,flow-eco-mend-revision,lra_eco_mend_again,eco/lra_eco_mend,eco/lra_eco_mend_again,\

@@ -313,6 +313,77 @@ if {$setup_size} {
         worst hold slack [format %.3f [worst_slack -min]] ns"
 }
 
+# MEND_HOLD=1 mends hold on the extracted wires with one delay cell in front of each endpoint whose hold slack
+# at either corner lies under MEND_HOLD_MARGIN (ns; 0.05 unless set). The route of every net after the
+# post-route repair moves the clock tree's skew by more than that repair's hold margin: on the ddcb700 build
+# 53 scan inputs and 18 functional inputs (SRAM data inputs of one bank among them) missed hold at ff, worst
+# -0.132 ns (record "Routing every net after the repair"). Each cell stands beside its endpoint and drives
+# that pin alone, so only two short nets are routed for it. The cell is the one of least delay, from a buffer
+# up to the longest delay gate, that brings the endpoint to the margin and keeps its setup slack at the
+# margin or at its figure before, whichever is lower; where none reaches the hold margin, the one with the
+# most hold slack that keeps setup. Cells and nets held dont_touch stay as they are.
+set mend_hold [expr {[info exists ::env(MEND_HOLD)] ? $::env(MEND_HOLD) : 0}]
+if {$mend_hold} {
+    set mend_hold_margin [expr {[info exists ::env(MEND_HOLD_MARGIN)] ? $::env(MEND_HOLD_MARGIN) : 0.05}]
+    set delay_masters {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1
+        sky130_fd_sc_hd__dlygate4sd3_1}
+    set dbu [$block getDbUnitsPerMicron]
+    set endpoints [dict create]
+    foreach corner {slow fast} {
+        foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $mend_hold_margin \
+                -group_path_count 100000 -endpoint_path_count 1] {
+            dict set endpoints [get_full_name [$path_end pin]] 1
+        }
+    }
+    puts "mend: [dict size $endpoints] endpoints under $mend_hold_margin ns of hold slack at either corner"
+    set delayed 0
+    set short 0
+    foreach name [dict keys $endpoints] {
+        set pin [get_pins $name]
+        set hold_before [get_property $pin slack_min]
+        if {$hold_before >= $mend_hold_margin} continue
+        set net [get_nets -of_objects $pin]
+        set db_pin [sta::sta_to_db_pin $pin]
+        if {[[$db_pin getInst] isDoNotTouch] || [[sta::sta_to_db_net $net] isDoNotTouch]} {
+            puts "mend: $name at [format %.3f $hold_before] ns of hold is held and keeps it"
+            continue
+        }
+        set setup_floor [expr {min($mend_hold_margin, [get_property $pin slack_max])}]
+        set box [$db_pin getBBox]
+        set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+        # insert_buffer takes the names as bases and returns the new cell
+        set inserted [insert_buffer -buffer_cell [lindex $delay_masters 0] -load_pins $pin -location $location \
+            -buffer_name ${tag}_hold_$delayed -net_name ${tag}_hold_${delayed}_out]
+        if {[catch {$inserted getName} buffer]} { set buffer [get_full_name $inserted] }
+        set cell [get_cells $buffer]
+        set chosen ""
+        set fallback ""
+        foreach master $delay_masters {
+            replace_cell $cell $master
+            set hold_slack [get_property $pin slack_min]
+            set setup_slack [get_property $pin slack_max]
+            if {$setup_slack < $setup_floor} break
+            if {$hold_slack >= $mend_hold_margin} {
+                set chosen [list $master $hold_slack]
+                break
+            }
+            if {$fallback eq "" || $hold_slack > [lindex $fallback 1]} { set fallback [list $master $hold_slack] }
+        }
+        if {$chosen eq ""} {
+            set chosen [expr {$fallback ne "" ? $fallback : [list [lindex $delay_masters 0] ""]}]
+            incr short
+        }
+        lassign $chosen master hold_slack
+        replace_cell $cell $master
+        set hold_slack [get_property $pin slack_min]
+        puts [format "mend: %s from %.3f to %.3f ns of hold through %s (%s), setup slack %.3f ns" $name $hold_before \
+            $hold_slack $buffer $master [get_property $pin slack_max]]
+        incr delayed
+    }
+    puts "mend: $delayed endpoints delayed, $short of them still under the margin; worst hold slack\
+        [format %.3f [worst_slack -min]] ns, worst setup slack [format %.3f [worst_slack -max]] ns"
+}
+
 place_changes $masters $tag
 set separated [fix_abutting $npc_pairs]
 release_clock_nets $clock_nets
