@@ -184,9 +184,11 @@ if "HELD_PASS_MARKERS" in env:
                         for line in handle if line.strip()]
     marker_bins = bin_index(marker_boxes, bin_size)
     log(f"{len(marker_boxes)} marker boxes from the last pass, widened by {reach} um")
-# A clock leaf net drives a register, a clock gate or a macro; the nets between the tree's buffers keep their
-# wires, and so their delays
-tree_cell = re.compile(r"__(clkbuf|clkinv|clkinvlp|buf|inv|bufinv|diode)_")
+# A clock leaf net drives a register or a macro; the nets between the tree's buffers and clock gates keep their
+# wires, and so their delays. The global route stage put the nets into clock gates on met3 and met4 with the
+# nets between buffers: routed as leaf nets, the trunk taps into clock gates took met1 (clk_trunk_tap_12_out:
+# 1,161 um on met3 before, 1,160 um on met1 after) and fast-corner hold fell to -0.230 ns.
+tree_cell = re.compile(r"__(clkbuf|clkinv|clkinvlp|buf|inv|bufinv|diode|sdlclkp|dlclkp)_")
 
 
 def leaf_net(net):
@@ -205,11 +207,12 @@ for net in block.getNets():
     shapes = wire_shapes(net.getWire())
     if net.getSigType() == "CLOCK":
         clock.append(name)
-    # Routing every net holds only the tree's trunk (the nets with a non-default rule): on the registers at
-    # their pins, holding every clock net stood at 145 markers after 20 rounds, and at 302 after the antenna
-    # round, 297 of them signal wires on met1 against held clock leaf wires. Holding the nets between the
-    # tree's buffers as well left 7 clock gates moved off their held output wires by the antenna repair.
-    if env["HELD_RELEASE"] == "all" and net.getNonDefaultRule() is None:
+    # Routing every net holds the tree's trunk (the nets with a non-default rule) and the clock nets between
+    # its buffers, and routes the clock leaf nets again: on the registers at their pins, holding every clock
+    # net stood at 145 markers after 20 rounds, and at 302 after the antenna round, 297 of them signal wires on
+    # met1 against held clock leaf wires. Routing the nets between buffers again as well moved the skew by up
+    # to 0.2 ns, and the first mend read hold -0.130 ns at ff (ddcb700 build).
+    if env["HELD_RELEASE"] == "all" and net.getNonDefaultRule() is None and (net.getSigType() != "CLOCK" or leaf_net(net)):
         routed.add(name)
     if name not in routed and net.getSigType() != "CLOCK":
         for shape in shapes:
@@ -259,8 +262,10 @@ log(f"{len(held)} nets held as special wiring, {sum(len(r) for r in rects.values
 
 # Lock the cells of the held nets before each antenna repair, whose legalization of the diodes moves the cells
 # beside them and would leave the held wires off their pins (90 held clock nets so, on a route that held the
-# clock nets between buffers). The repair still moves the cells whose inputs it works on, so a cell of a held
-# net that moved stops the stage.
+# clock nets between buffers). The repair still moves the cells whose inputs it works on (7 clock gates on
+# that route): after each repair such a cell goes back to its place, and the diodes alone are legalized around
+# it, with the global route of their nets brought up to date. A cell of a held net that is still off its
+# place at the end stops the stage.
 placements = {}
 for net, shapes in held.values():
     for iterm in net.getITerms():
@@ -278,7 +283,36 @@ def moved_held_cells():
     return [inst.getName() for inst, status in movable if inst.getLocation() != locations[inst.getName()]]
 
 
+def restore_held_cells():
+    moved = [inst for inst, status in movable if inst.getLocation() != locations[inst.getName()]]
+    if not moved:
+        return
+    held_names = set(placements)
+    diodes = []
+    frozen = []
+    design.evalTclString("global_route -start_incremental")
+    for inst in moved:
+        inst.setLocation(*locations[inst.getName()])
+    for inst in block.getInsts():
+        status = inst.getPlacementStatus()
+        if status != "PLACED":
+            continue
+        if inst.getMaster().getName() == diode_master and inst.getName() not in held_names:
+            diodes.append(inst)
+        else:
+            inst.setPlacementStatus("LOCKED")
+            frozen.append(inst)
+    design.evalTclString("detailed_placement")
+    for inst in frozen:
+        inst.setPlacementStatus("PLACED")
+    lock_held_cells()
+    design.evalTclString("global_route -end_incremental -allow_congestion")
+    log(f"{len(moved)} cells of held nets moved by the antenna repair and put back, e.g. {moved[0].getName()};"
+        f" the diodes of the routed nets ({len(diodes)}) legalized around them")
+
+
 locations = {inst.getName(): inst.getLocation() for inst, status in movable}
+diode_master = design.evalTclString("set antenna_diode")
 log(f"{len(movable)} cells of the held nets locked during the antenna repairs")
 
 # Route the clock leaf nets on the signal layers, where the global route stage put them. Here every clock net
@@ -307,6 +341,7 @@ log("global route done")
 if env["HELD_RELEASE"] == "all":
     lock_held_cells()
     design.evalTclString("repair_antennas $antenna_diode -iterations 5 -ratio_margin 30")
+    restore_held_cells()
     log("antenna repair on the global route done")
 design.evalTclString(f"detailed_route -output_drc {report} -droute_end_iter {rounds} -verbose 1")
 log("detailed route done")
@@ -317,6 +352,7 @@ for antenna_round in range(int(env["HELD_ANTENNA_ROUNDS"])):
         break
     lock_held_cells()
     design.evalTclString("repair_antennas $antenna_diode -ratio_margin 10")
+    restore_held_cells()
     design.evalTclString(f"detailed_route -output_drc {report} -droute_end_iter {rounds} -verbose 1")
     log(f"antenna round {antenna_round + 1} done")
 design.evalTclString(f"check_antennas -report_file {report}.antenna")
