@@ -142,20 +142,28 @@ $(1): $(1)-repair
 		$$(call held_route,$$(FLOW_OUT)/$(5)_placed,$$(FLOW_OUT)/$(5),$$(FLOW_OUT)/reports/$(3).drc.rpt,changed,$(or $(8),1),3)
 endef
 
-# Mend the repaired route twice: on the resize run the first round left 4 of 26 markers and no antenna fault,
-# and the second, on those markers' 7 nets, left none that sign-off counts (record "Mending the routed database").
-# Both keep the base's own limits with 5% margin: toward the production revision's 0.95 ns, the first changed
-# 808 nets after the resized route with the registers at their pins, and the route of those nets with the held
-# nets beside them stood at 743 markers after 16 rounds (record "Registers at their pins").
-# Both also mend hold with a delay cell at each endpoint under 50 ps and size the worst setup path's drivers,
-# since the route of every net moves the clock tree's skew: on the ddcb700 build the first mend read hold
-# -0.130 ns at ff and setup -0.356 ns at ss, where the post-route repair had left +0.070 and +0.005 ns.
+# Mend the repaired route in four rounds. On the resize run two rounds served: the first left 4 of 26 markers
+# and no antenna fault, and the second, on those markers' 7 nets, left none that sign-off counts (record
+# "Mending the routed database"). Each keeps the base's own limits with 5% margin: toward the production
+# revision's 0.95 ns, the first changed 808 nets after the resized route with the registers at their pins, and
+# the route of those nets with the held nets beside them stood at 743 markers after 16 rounds (record
+# "Registers at their pins"). Each also mends hold with a delay cell at each endpoint under 50 ps and sizes the
+# worst setup path's drivers, since the route of every net changes long nets and the tree's resized trunk
+# nets: on the post-route repair of the ddcb700 build, with the nets between the tree's buffers held (53b108a),
+# the first mend read setup -0.665 ns at ss, where the post-route repair had left +0.005 ns. The first round's
+# route of 251 nets stood at 121 markers on met1 after its antenna round, and the second round's route of
+# their 24 nets at 14. More passes of the second round, each freeing the held nets within 3 um of the last
+# pass's markers, stood at 93 and about 300, so third and fourth rounds of one pass follow instead (5 markers,
+# then 1, by the routes' own count; a second pass of the fourth round stood at 28).
 BASE_MEND_ENV := MEND_HOLD=1 MEND_SETUP_SIZE=1
 $(eval $(call mend_stages,flow-mend,flow-eco,mend,eco,mend,,$(BASE_MEND_ENV)))
 $(eval $(call mend_stages,flow-mend-again,flow-mend,mend_again,mend,mend_again,,$(BASE_MEND_ENV)))
+$(eval $(call mend_stages,flow-mend-third,flow-mend-again,mend_third,mend_again,mend_third,,$(BASE_MEND_ENV)))
+$(eval $(call mend_stages,flow-mend-fourth,flow-mend-third,mend_fourth,mend_third,mend_fourth,,$(BASE_MEND_ENV)))
+$(eval $(call mend_stages,flow-mend-fifth,flow-mend-fourth,mend_fifth,mend_fourth,mend_fifth,,$(BASE_MEND_ENV)))
 
 # Fill the repaired route
-FINAL_FROM ?= mend_again
+FINAL_FROM ?= mend_fifth
 flow-final: flow-$(subst _,-,$(FINAL_FROM))
 	@$(STAGE) final flow/final.tcl $(COMMON) $(KIT) $(FLOW_OUT)/$(FINAL_FROM).odb -- \
 		env FINAL_FROM=$(FINAL_FROM) FINAL_TO=final $(OPENROAD) flow/final.tcl
