@@ -161,9 +161,13 @@ $(eval $(call mend_stages,flow-mend-again,flow-mend,mend_again,mend,mend_again,,
 $(eval $(call mend_stages,flow-mend-third,flow-mend-again,mend_third,mend_again,mend_third,,$(BASE_MEND_ENV)))
 $(eval $(call mend_stages,flow-mend-fourth,flow-mend-third,mend_fourth,mend_third,mend_fourth,,$(BASE_MEND_ENV)))
 $(eval $(call mend_stages,flow-mend-fifth,flow-mend-fourth,mend_fifth,mend_fourth,mend_fifth,,$(BASE_MEND_ENV)))
+# A sixth round also sizes or buffers the drivers of nets still over their slew limit on the extracted wires,
+# which repair_design leaves where its estimate reads a detoured route short: after the fifth round, one scan
+# enable net with 13 loads and 13 diodes stood at 1.96 ns at ss (26 pins), behind a buf_16.
+$(eval $(call mend_stages,flow-mend-sixth,flow-mend-fifth,mend_sixth,mend_fifth,mend_sixth,,$(BASE_MEND_ENV) MEND_WIRE_SLEW=1))
 
 # Fill the repaired route
-FINAL_FROM ?= mend_fifth
+FINAL_FROM ?= mend_sixth
 flow-final: flow-$(subst _,-,$(FINAL_FROM))
 	@$(STAGE) final flow/final.tcl $(COMMON) $(KIT) $(FLOW_OUT)/$(FINAL_FROM).odb -- \
 		env FINAL_FROM=$(FINAL_FROM) FINAL_TO=final $(OPENROAD) flow/final.tcl
