@@ -105,8 +105,9 @@ flow-eco-repair: flow-extract
 
 # Route the changed nets in a session that holds the other nets' wires as fixed shapes, and read the result back
 # into a database. The clock nets stay held unless their pins changed. lra's post-route repair routes every net
-# again but the tree's trunk (the nets with a non-default rule), after diodes on the global route's antenna
-# faults; its antenna round routes every net once more (record "Routing every net after the repair"). A route
+# again but the clock nets between the tree's buffers and into its clock gates, after diodes on the global
+# route's antenna faults, with the clock leaf nets as signal nets; its antenna round routes every net once
+# more (record "Routing every net after the repair"). A route
 # of the changed nets alone does not converge there: the repair changed 3,563 nets, and their route with the
 # 3,488 held nets beside the changed cells stood at 1,364 markers after 20 rounds; the route of every signal
 # net with every clock net held stood at 145 markers after 20 rounds, and at 302 after its antenna round, in
@@ -186,11 +187,11 @@ flow-image-routed: flow-final
 
 flow-routed: flow-gds flow-image-routed
 
-# Production revision: repair the base's final database to the production limits, route every net again but
-# the tree's trunk as the post-route repair does, fill, and stream its layout. A route of the changed nets
-# alone around the held wires stood still on this placement: the post-route repair's 297 changed nets stood
-# at 122 to 132 markers after 20 rounds, every one a routed wire on met1 against a held via at a pin beside it
-# (record "Routing every net after the repair").
+# Production revision: repair the base's final database to the production limits, route every net again but the
+# tree's nets between buffers and into clock gates as the post-route repair does, fill, and stream its layout. A
+# route of the changed nets alone around the held wires stood still on this placement: the post-route repair's
+# 297 changed nets stood at 122 to 132 markers after 20 rounds, every one a routed wire on met1 against a held
+# via at a pin beside it (record "Routing every net after the repair").
 ECO_OUT := $(FLOW_OUT)/eco
 flow-eco-repair-revision: flow-views
 	@mkdir -p $(ECO_OUT)

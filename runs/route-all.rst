@@ -159,21 +159,145 @@ hold repaired with 70 ps of margin.
 The picture shows the final cells of the ddcb700 build in the colors of the README's picture; the flow's
 ``image_routed`` stage (``flow/image.tcl`` and ``flow/image.py``) drew it.
 
+Mending timing after the route
+------------------------------
+
+Commit 2fb2ebc gave the mend rounds a hold mend and turned on their setup sizing (``MEND_HOLD=1``,
+``MEND_SETUP_SIZE=1``). The hold mend puts one cell in front of each endpoint under 50 ps of hold slack at
+either corner, beside the pin, which it alone drives: the cell of least delay from ``buf_1`` up to
+``dlygate4sd3_1`` that brings the endpoint to the margin without taking its setup slack under the margin or
+its figure before. On the ddcb700 route the first mend's sizing took setup from -0.356 to +0.076 ns (10
+drivers on the release counter's path), and the hold mend took 152 endpoints from -0.130 ns at worst to
++0.038 ns by the flow's timing. The route of those changes around the held wires freed 854 nets (486 of them
+held nets beside the changed cells) and stood at about 290 markers after 20 rounds, all but a few on met1;
+the build was stopped there.
+
+Holding the tree's nets again
+-----------------------------
+
+Commit 53b108a holds the clock nets between the tree's buffers and into its clock gates in the route of every
+net, as d948d4a did, and routes only the leaf nets into registers and macros with the signal nets. After each
+antenna repair, a cell of a held net that the repair moved goes back to its place, and the diodes of the
+routed nets are legalized around it, with their global route brought up to date.
+
+A first build of this, in which the nets into clock gates still counted as leaf nets (the working tree of
+53b108a without its clock-gate rule), routed them on met1 and met2: ``clk_trunk_tap_12_out`` had 1,161 um on
+met3 after the detailed route and 1,160 um on met1 after this one, and the resized trunk nets went the same
+way (``clk_trunk_south_west_0_out``: 1,771 um on met3 before, on met1 after). The first mend read hold
+-0.463 ns at ss and -0.230 ns at ff, with 277 endpoints under the hold mend's margin, and clock insertion at
+ss up to 3.832 ns. The build was stopped during the mend's route.
+
+With the nets into clock gates held (commit 53b108a), the route held 373 nets and routed 979 leaf nets with
+the rest. The antenna repair moved one cell of a held net (``u_release.u_snapshot_gate.u_cell``), which went
+back. The route stood at 10 markers after 20 rounds (2,786 s) and at 20 after its antenna round (3,532 s).
+The first mend's reading of the extracted route, before its own repair::
+
+    report: slow setup wns -0.665 ns tns -0.850 ns
+    slow hold wns 0.195 ns tns 0.000 ns
+    fast setup wns 5.101 ns tns 0.000 ns
+    fast hold wns 0.004 ns tns 0.000 ns
+    slow clock insertion min 2.211 mean 2.594 max 3.002 ns over 9625 registers
+
+Hold thus stays where the post-route repair left it, and the skew is within the tree's own (insertion at ss
+2.348 to 3.393 ns after the detailed route). Setup misses on two endpoints, the release counter's long path
+into link 5's receiver among them, which the post-route repair had taken to +0.005 ns by its estimate. The
+mend made 15 sizing moves on 13 drivers of that path (setup +0.004 ns), delayed 12 endpoints (11 ``buf_1``, one
+``dlygate4sd1_1``) and buffered 2 SRAM inputs. Its route of 251 nets (144 of them held nets beside the
+changed cells) stood at 59 markers after 20 rounds and at 121 after its antenna round (119 on met1, 2 on mcon);
+the second mend's check of the merged database counted 23 markers above li1. The second mend read setup -0.009 ns and hold -0.016 ns at ff on one endpoint each; it sized one driver
+(setup +0.062 ns) and delayed 2 endpoints. Its route of 24 nets (35 with the held nets beside the changed
+cells) left 14 markers by the route's own count. Two more passes of that route, each routing again from the
+mend's result with the held nets within 3 um of the last pass's markers freed as well, stood at 93 markers
+(152 nets) and at about 300 (the third pass, stopped at round 19), since each pass routes its nets anew and
+the freed nets meet more held vias. The second round therefore keeps one pass, and more rounds of one pass
+follow it (commits 6a7875d and 99d60a8), each routing the nets of the markers that the router's check finds on
+the merged database:
+
+=========  ==========================  ===========  ============================  ================
+Round      markers above li1 (check)   nets routed  route's own count (markers)   setup at ss (ns)
+=========  ==========================  ===========  ============================  ================
+first      14                          251          121                           -0.665
+second     23                          35           14                            -0.009
+third      6                           5            5                             +0.052
+fourth     4                           13           1                             +0.052
+fifth      3                           1            0                             +0.054
+sixth      3                           4            0                             +0.054
+=========  ==========================  ===========  ============================  ================
+
+The check's count is the round's reading of the database before its repair, and the setup figure the round's
+reading of the extracted route before its sizing; hold at ff read +0.004, -0.016, +0.057, +0.057 and
++0.057 ns. Two of the fifth round's three markers lie on the clock trunk's own net
+(``clk_trunk_north_west_3_out``, met3), which the check holds to its non-default rule's spacing and the
+round leaves as it is, as every round before it did; the third is on ``net9332`` (met1), which the round
+routed again; the sixth round's check found the same three. A second pass of the fourth round, freeing the
+23 held nets within 3 um of its one marker, stood at 28 markers and was not kept.
+
+A sign-off of the fifth round's final database (``signoff run signoff/lra.toml --record`` at 6a7875d) passed
+every check up to and including routing (6 of 6), setup and hold in every mode and corner among them, and
+failed electrical: 26 pins over 1.5 ns at ss in ``func`` and ``shift``, worst 1.957 ns on
+``g_link[0].u_lane.read_data[0]_reg/SCE`` and the diodes beside it. They are the loads of one scan enable
+net, ``net1145``, which a ``buf_16`` (``wire1145``) drives to 13 registers and 13 diodes, and which the
+rounds' ``repair_design`` left, as it leaves nets whose route it reads shorter than it is. That run was
+stopped during its DRC, before it wrote its record. The sixth round (commit 99d60a8) adds the mend stage's
+sizing on the extracted wires (``MEND_WIRE_SLEW=1``): it put a ``buf_8`` in front of the net's loads and
+routed 4 nets with no marker.
+
+The flow's timing of the sixth round's final database on the views' parasitics (``make flow-timing`` at
+99d60a8)::
+
+    mode_timing: func ss setup wns 0.054 ns tns 0.000 ns
+    func ss hold wns 0.207 ns tns 0.000 ns
+    func ss max slew violations 0
+    func tt hold wns 0.075 ns tns 0.000 ns
+    func ff hold wns 0.057 ns tns 0.000 ns
+    shift ss hold wns 0.207 ns tns 0.000 ns
+    shift ff hold wns 0.057 ns tns 0.000 ns
+
+``lra``'s hand-off views were written and passed the abstract check (6 of 6).
+
+A detailed route of the merged database itself was also tried on the first mend's result, with the wires of
+the 15 nets in its markers removed and the rest kept: the merged database holds no global-route guides, so
+only those 15 nets got guides, and the router stood at 741 violations from its first to its tenth round. It
+was stopped and not kept.
+Sign-off of ``lra``
+------------------
+
+``signoff run signoff/lra.toml --record`` in the project folder at 99d60a8, on the sixth round's final
+database, passed every check that had finished when this was written; its DRC (the kit's KLayout deck) was
+still running after 28 minutes, so the run gave no verdict and wrote no record. Setup at ss, tt and ff in ``func`` +0.054, +4.352 and +4.887 ns, hold
++0.208, +0.075 and +0.057 ns; electrical 19 of 19, routing 6 of 6, LVS 10 of 10, antennas, IR (0.58% on
+VGND) and every check before them passed. The project's own checks (``scripts/own.mk own-checks`` on the same
+build) passed: scan shift through all ten chains, four-state simulation, clock insertion up to 3.38 ns at
+ss, SRAM input slew 0.454 ns at worst, hold buffers 0.83% of cell area (528 cells, the mend rounds' 14
+delay cells not among them), floorplan, and each self-test.
+
+.. image:: allroute6_routed.png
+
+The picture shows the final cells of this build in the colors of the README's picture; the flow's
+``image_routed`` stage drew it.
+
 Next steps
 ----------
 
-- Hold the nets between the tree's buffers and route the held nets of the cells that an antenna repair moved
-  with the rest, or repair antennas before the route only, so that the tree keeps its wires and its skew.
-- Or repair setup and hold once more on the extracted wires after the route, in the mend rounds, within the
-  bounds of the production revision's change count.
-- Move ``lra_eco``'s placement-estimate slew repair after its timing repair, as in the post-route repair.
+- Build ``lra_eco`` on this base: its ECO's repair ran at 6a7875d with the placement-estimate slew repair
+  after the timing repair and passed the point where it stopped before (344 nets over 0.95 ns repaired, 116
+  cells added, 186 resized, 34 hold buffers, 678 nets changed); its route of every net, its mend rounds with
+  the slew, hold and setup mends, and its sign-off have not run.
+- Make the held route keep its best pass rather than its last, and find why a freed held net meets more held
+  vias than the markers that freed it cleared.
+- A route of only the changed nets after the post-route repair (about 100 cells) is still untried.
 
 What was not run
 ----------------
 
 - The scratch builds' figures come from their stage logs; their databases were not kept.
 - The route of only the changed nets was not taken further, and a change of about 100 cells was not routed.
-- The build of ddcb700 reached ``lra``'s hand-off views only; it was not timed by sign-off, and ``lra_eco``'s
-  ECO stopped before its route, so that route has not run.
+- The builds of ddcb700 and of 53b108a without its clock-gate rule were stopped or went no further than the
+  hand-off views, and neither was timed by sign-off.
+- The mend rounds' check is the router's own check on the merged database; the fifth round's result was not
+  checked by it again, only by sign-off.
 - That the global router tells clock leaf nets apart by the timing libraries is inferred from where the
-  groute stage put them; the router's source was not read on that point.
+  groute stage put them; the router's source was not read on that point. That it puts nets into clock gates
+  with the nets between buffers is read from the wires of the detailed route in the same way.
+- The hold mend's cells are named after their round (``mend_placed_hold_*``), so the project's hold-buffer
+  share check, which counts cells named ``hold*``, does not count them (14 cells on this build).

@@ -1,51 +1,54 @@
 Runs
 ====
 
-==================  =======  ============  ==================  =========  =================  ==========  ==========  ===============
-Run                 Commit   Stage         Setup WNS (ss, ns)  TNS (ns)   Hold WNS (ff, ns)  Overflow    DRC         Cell area (um2)
-==================  =======  ============  ==================  =========  =================  ==========  ==========  ===============
-synth, EB_DEPTH 16  2b3e7be  synthesis     not timed           not timed  not timed          not routed  not routed  494,700
-synth, EB_DEPTH 8   2b3e7be  synthesis     not timed           not timed  not timed          not routed  not routed  420,400
-place-1             707af3e  placement     -0.111              -0.349     +0.126             not kept    not routed  537,672
-place-2             03e55c5  placement     +0.113              0          +0.093             5,390       not routed  539,434
-place-3             f39fa51  placement     -0.029              -0.058     +0.122             5,212       not routed  536,173
-place-4             1f03cdf  placement     -0.007              -0.007     +0.059             4,231       not routed  543,913
-route-1             1f03cdf  detail route  -0.323              not read   not read           0           1,728       not read
-route-2             1f03cdf  GDS           -2.602              -155.5     -0.194             0           8,722       not read
-place-5             0a817a8  placement     +0.111              0          +0.059             32,806      not routed  552,243
-place-6             0a817a8  placement     -0.114              -0.395     +0.059             5,066       not routed  555,112
-route-3 tree        5857d3c  clock tree    +0.025              0          +0.022             not routed  not routed  588,019
-route-3 global      31b7091  global route  -0.881              -23.5      +0.021             25          not routed  not read
-route-3 detail      98f7d30  detail route  not read            not read   not read           25          190         601,626
-route-4             3bf285f  GDS           -3.842              -119.3     -0.047             25          192         616,515
-route-4 repair      3bf285f  repair        -0.647 (estimate)   -1.3       not routed         25          not routed  not read
-edge placed         26c1f46  placement     -0.173              -0.822     +0.059             not read    not routed  573,513
-edge global         26c1f46  global route  -4.459              -36.8      -0.070             0           not routed  618,404
-timing placed       26c1f46  placement     +0.023              0          +0.059             not read    not routed  551,513
-timing tree         26c1f46  clock tree    +0.096              0          +0.013             not routed  not routed  587,512
-timing global       26c1f46  global route  +0.020              0          +0.005             0           not routed  606,244
-closing             73255bf  GDS           -0.187              -0.187     -0.092             0           1           624,051
-closing lra_eco     73255bf  ECO, GDS      -0.336              not read   -0.058             0           30          628,027
-release             765e792  GDS           -0.464              -1.510     +0.041             0           15          631,788
-resize              56df1de  GDS           +0.090              0          +0.042             0           26          632,250
-resize lra_eco      56df1de  ECO, GDS      +0.069              0          +0.039             0           22          635,951
-mend                29fc4f7  GDS           +0.090              0          +0.042             0           0           632,284
-mend lra_eco        2980331  ECO, GDS      -0.017              -0.017     +0.032             0           0           637,858
-close lra_eco       90c86ce  ECO rounds    +0.096              0          +0.035             0           7           not read
-setup lra_eco       6f0bef0  ECO, GDS      +0.130              0          +0.032             0           0           637,873
-clean               d7b206a  GDS           +0.090              0          +0.042             0           0           632,284
-keep lra_eco        9675059  ECO, GDS      +0.130              0          +0.032             0           0           637,902
-release-1           ca6e553  GDS           +0.090              0          +0.042             0           0           632,284
-release-1 lra_eco   ca6e553  ECO, GDS      +0.130              0          +0.032             0           0           637,902
-pins global         537494a  global route  -0.243              -0.342     -0.128             0           not routed  602,524
-pins routed         537494a  detail route  -0.560              -0.712     +0.003             0           0           621,325
-pins mend           b3223df  mend rounds   not read            not read   not read           0           see record  not read
-all-route 1         5c71fd7  repair route  -0.315              -5.338     -0.264             0           0           not read
-all-route 2         d948d4a  repair route  not read            not read   not read           0           24          not read
-all-route 3         cc4230d  repair route  not read            not read   not read           0           stopped     not read
-all-route 4         ddcb700  repair route  -0.356              -0.356     -0.130             0           0           not read
-all-route 4 final   ddcb700  GDS           -0.379              -0.379     -0.132             0           0           not read
-==================  =======  ============  ==================  =========  =================  ==========  ==========  ===============
+==================  =========  ============  ==================  =========  =================  ==========  ==========  ===============
+Run                 Commit     Stage         Setup WNS (ss, ns)  TNS (ns)   Hold WNS (ff, ns)  Overflow    DRC         Cell area (um2)
+==================  =========  ============  ==================  =========  =================  ==========  ==========  ===============
+synth, EB_DEPTH 16  2b3e7be    synthesis     not timed           not timed  not timed          not routed  not routed  494,700
+synth, EB_DEPTH 8   2b3e7be    synthesis     not timed           not timed  not timed          not routed  not routed  420,400
+place-1             707af3e    placement     -0.111              -0.349     +0.126             not kept    not routed  537,672
+place-2             03e55c5    placement     +0.113              0          +0.093             5,390       not routed  539,434
+place-3             f39fa51    placement     -0.029              -0.058     +0.122             5,212       not routed  536,173
+place-4             1f03cdf    placement     -0.007              -0.007     +0.059             4,231       not routed  543,913
+route-1             1f03cdf    detail route  -0.323              not read   not read           0           1,728       not read
+route-2             1f03cdf    GDS           -2.602              -155.5     -0.194             0           8,722       not read
+place-5             0a817a8    placement     +0.111              0          +0.059             32,806      not routed  552,243
+place-6             0a817a8    placement     -0.114              -0.395     +0.059             5,066       not routed  555,112
+route-3 tree        5857d3c    clock tree    +0.025              0          +0.022             not routed  not routed  588,019
+route-3 global      31b7091    global route  -0.881              -23.5      +0.021             25          not routed  not read
+route-3 detail      98f7d30    detail route  not read            not read   not read           25          190         601,626
+route-4             3bf285f    GDS           -3.842              -119.3     -0.047             25          192         616,515
+route-4 repair      3bf285f    repair        -0.647 (estimate)   -1.3       not routed         25          not routed  not read
+edge placed         26c1f46    placement     -0.173              -0.822     +0.059             not read    not routed  573,513
+edge global         26c1f46    global route  -4.459              -36.8      -0.070             0           not routed  618,404
+timing placed       26c1f46    placement     +0.023              0          +0.059             not read    not routed  551,513
+timing tree         26c1f46    clock tree    +0.096              0          +0.013             not routed  not routed  587,512
+timing global       26c1f46    global route  +0.020              0          +0.005             0           not routed  606,244
+closing             73255bf    GDS           -0.187              -0.187     -0.092             0           1           624,051
+closing lra_eco     73255bf    ECO, GDS      -0.336              not read   -0.058             0           30          628,027
+release             765e792    GDS           -0.464              -1.510     +0.041             0           15          631,788
+resize              56df1de    GDS           +0.090              0          +0.042             0           26          632,250
+resize lra_eco      56df1de    ECO, GDS      +0.069              0          +0.039             0           22          635,951
+mend                29fc4f7    GDS           +0.090              0          +0.042             0           0           632,284
+mend lra_eco        2980331    ECO, GDS      -0.017              -0.017     +0.032             0           0           637,858
+close lra_eco       90c86ce    ECO rounds    +0.096              0          +0.035             0           7           not read
+setup lra_eco       6f0bef0    ECO, GDS      +0.130              0          +0.032             0           0           637,873
+clean               d7b206a    GDS           +0.090              0          +0.042             0           0           632,284
+keep lra_eco        9675059    ECO, GDS      +0.130              0          +0.032             0           0           637,902
+release-1           ca6e553    GDS           +0.090              0          +0.042             0           0           632,284
+release-1 lra_eco   ca6e553    ECO, GDS      +0.130              0          +0.032             0           0           637,902
+pins global         537494a    global route  -0.243              -0.342     -0.128             0           not routed  602,524
+pins routed         537494a    detail route  -0.560              -0.712     +0.003             0           0           621,325
+pins mend           b3223df    mend rounds   not read            not read   not read           0           see record  not read
+all-route 1         5c71fd7    repair route  -0.315              -5.338     -0.264             0           0           not read
+all-route 2         d948d4a    repair route  not read            not read   not read           0           24          not read
+all-route 3         cc4230d    repair route  not read            not read   not read           0           stopped     not read
+all-route 4         ddcb700    repair route  -0.356              -0.356     -0.130             0           0           not read
+all-route 4 final   ddcb700    GDS           -0.379              -0.379     -0.132             0           0           not read
+all-route 5         (53b108a)  repair route  -0.413              -0.413     -0.230             0           20          not read
+all-route 6         53b108a    repair route  -0.665              -0.850     +0.004             0           20          not read
+all-route 6 lra     99d60a8    GDS           +0.054              0          +0.057             0           not ended   637,722
+==================  =========  ============  ==================  =========  =================  ==========  ==========  ===============
 
 Placement timing uses ideal clocks, and placement is detailed placement. Overflow is the three-round
 global-route estimate after detailed placement, and for route-1 the full global route. route-1 ran from a
@@ -100,4 +103,10 @@ placement of the pins rows, each row's route at its commit: their setup and hold
 round's reading of the extracted route, before its repair, and their DRC figure is the route's own count after
 its antenna round; all-route 3 stopped when the antenna repair had moved cells of held nets. The all-route 4
 final row is the flow's own timing of the final database on the views' parasitics (``func`` at ss and ff) and
-the second mend round's route count; no sign-off was run on it.
+the second mend round's route count; no sign-off was run on it. The all-route 5 row is the same folder's route after the post-route
+repair with the working tree of 53b108a less its rule that holds the nets into clock gates (commit column in
+brackets), stopped during the first mend's route; all-route 6 is the route at 53b108a. Their setup and hold
+figures are the first mend round's reading of the extracted route, before its repair, and their DRC figure
+is the route's own count after its antenna round. The all-route 6 lra row is the sign-off's figures of ``lra`` from the six mend
+rounds at 99d60a8 (``signoff run signoff/lra.toml --record`` in the project folder); its DRC check had not
+ended when the row was written, and its cell area the sixth round's reading before its one buffer.

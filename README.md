@@ -11,32 +11,35 @@ Release 1.0 is the release run (record "Release 1.0" in `runs/`): `make signoff 
 commit ca6e553, in a clone whose build folder began empty. Every figure below is that run's unless it names
 another. Release 1.0 stays buildable at ca6e553.
 
-The flow on main has changed since then and has not been signed off. The placement stage holds every port
-register and every SRAM read register in front of its pin during global placement and thins out the box east
-of the middle macro row and the middle row's gaps (record "Registers at their pins"). The post-route repair and
-the base's mend rounds repair slew toward 0.95 ns, and the post-route repair sizes the clock trunk by timing
-and repairs the nets that it adds once more by the placement estimate, which a resize stage after the route
-did before. The routes after the post-route repair and after the production ECO route every net again but
-the clock trunk, with the clock leaf nets on the signal layers (record "Routing every net after the repair").
-The stage stamps ignore the parasitics' date line, the stream carries no dates, and the handed-off SDC is
-written with its values resolved.
+The flow on main has changed since then. The placement stage holds every port register and every SRAM read
+register in front of its pin during global placement and thins out the box east of the middle macro row and
+the middle row's gaps (record "Registers at their pins"). The post-route repair and the base's mend rounds
+repair slew toward 0.95 ns, and the post-route repair sizes the clock trunk by timing and repairs the nets
+that it adds once more by the placement estimate, which a resize stage after the route did before. The routes
+after the post-route repair and after the production ECO route every net again but the clock tree's nets
+between buffers and into clock gates, which keep their wires, with the clock leaf nets on the signal layers;
+the six mend rounds after the base's route also mend hold and size the worst setup path on the extracted
+wires, and the last sizes or buffers the drivers still over their slew limit there (record "Routing every net
+after the repair"). The stage stamps ignore the parasitics' date
+line, the stream carries no dates, and the handed-off SDC is written with its values resolved.
 
-A release build of that flow (`make signoff SIGNOFF_ARGS=--record` in the project folder, from an empty build
-folder, started at 5c71fd7 and run again at d948d4a, cc4230d and ddcb700 in the same folder, each time from
-the stage that the commit changed) ran synthesis to the post-route repair in 4,292 s, with no marker after the
-detailed route (2,104 s). Its route after the post-route repair did not yet give a database that the rest of
-the flow could use: with every clock net but the trunk routed on met3 and met4 it reached no marker, but
-fast-corner hold fell to -0.264 ns; holding the clock nets between buffers left their cells moved off the held
-wires by the route's antenna repair. At ddcb700, which routes every net but the trunk with the leaf nets on
-the signal layers, the route reached no marker in 3,018 s, but the extracted route read setup at -0.356 ns at
-ss and hold at -0.130 ns at ff, because the tree's routed nets moved the skew, and the mend rounds repair
-neither. The build went on through both mend rounds (3 markers above li1 by the router's check after the
-route, 6 after the first mend round, and none by the second round's own route count) to the GDS and the timing
-views, where the flow's own timing on the extracted wires reads setup -0.379 ns at ss and hold -0.119, -0.191
-and -0.132 ns at ss, tt and ff in `func`. `lra`'s hand-off views were written and passed the abstract check;
-then `lra_eco`'s ECO stopped in its setup repair on `GRT-0703` (a pin that the incremental global route does
-not reach), as the post-route repair once did. No sign-off ran on this build, and `lra_eco` has not been built
-from this flow. Everything in the table and the verdicts below is release 1.0's.
+A build of that flow began from an empty build folder (`make signoff SIGNOFF_ARGS=--record` in the project
+folder at 5c71fd7, 4,292 s from synthesis to the post-route repair), and each later commit ran again from the
+stage that it changed in the same folder; no stage came from another build. Its `lra` at 99d60a8: the route
+after the post-route repair held 373 clock nets and reached 20 markers after its antenna round in 3,532 s; the
+first mend's extraction read hold at +0.004 ns at ff and setup at -0.665 ns at ss, and the six mend rounds
+brought their routes to no marker by their own count. The flow's own timing of the final database on the
+views' parasitics reads setup +0.054 ns at ss, hold +0.207, +0.075 and +0.057 ns at ss, tt and ff in `func`,
+and no slew pin over the limit at ss. Its sign-off (`signoff run signoff/lra.toml --record` in the project
+folder at 99d60a8, lock compared) had passed every check but DRC when this was written, and its DRC had not
+finished, so it gave no verdict and wrote no record: setup +0.054, +4.352 and +4.887 ns and hold +0.208,
++0.075 and +0.057 ns at ss, tt and ff in `func`, no pin over the slew limit, routing, LVS (10 of 10), antennas
+and IR (0.58% on VGND) pass; the project's own checks passed on it (`OWN_CHECKS PASS`: clock insertion 3.38 ns
+at ss, SRAM input slew 0.454 ns, hold buffers 0.83% of cell area). The release bars were not applied.
+`lra_eco` has not been built from this flow: its ECO's repair ran at 6a7875d (116 cells added, 186 resized,
+678 nets changed), but its route, mend rounds and sign-off have not. Release 1.1 has not been built as one
+command.
+Everything in the table and the verdicts below is release 1.0's.
 
 - The engineering revision `lra` is **signed off**: SIGNOFF PASS, and the release bars pass.
 - The production revision `lra_eco` is **not signed off**: it misses only its 1.0 ns transition limit (393
@@ -115,11 +118,13 @@ and at the measured input slews is extrapolated.
 
 Open items:
 
-- Main's flow does not yet build an `lra` that can pass sign-off: its route after the post-route repair moves
-  the clock skew (at ddcb700 setup -0.379 ns at ss and hold -0.132 ns at ff on the final database's
-  extracted wires, by the flow's own timing), and no stage after it repairs setup or hold (record "Routing every net after the repair"). `lra_eco`'s ECO stops on
-  `GRT-0703` in its setup repair on that build. Release 1.1 has not
-  been built, and no `make signoff` has run from an empty build folder as one command.
+- Release 1.1 has not been built: main's `lra` was built at 99d60a8 in a folder that began empty, but from
+  the stages that each commit changed rather than as one command, and `lra_eco` has not been routed from
+  this flow (its ECO's repair ran). No `make signoff` has run from an empty build folder as one command; the
+  base's route and mend rounds alone take about 2.4 hours after the post-route repair.
+- Main's `lra` at 99d60a8 is not signed off: its sign-off passed every check that ended, but its DRC had not
+  ended when the session's time ran out, so there is no verdict and no record for it. Release 1.0's `lra`
+  stays the signed-off one.
 - `lra_eco` is not signed off: it misses transition at ss (393 pins between 1.0 and 1.34 ns; figures in the
   table and in `signoff/pending`).
 - The release run is not one command from empty: the flow takes about 8 hours from an empty build folder, so
@@ -139,9 +144,15 @@ Open items:
   which keep their cells, places and sinks. In release 1.0 the post-route repair and the ECO routed every
   signal net again around the held clock tree.
 - The route session reads no timing libraries, so its global router takes every clock net that it routes to
-  met3 and met4. Main sets the clock leaf nets to signal nets for the route and back afterwards. Its antenna
-  repair moves the cells whose inputs it protects, even when they are locked, so a held wire can be left off
-  its pin; the stage stops when a cell of a held net has moved.
+  met3 and met4. Main holds the clock nets between buffers and into clock gates, routes the leaf nets into
+  registers and macros as signal nets and sets them back afterwards. Its antenna repair moves the cells whose
+  inputs it protects, even when they are locked; main puts such a cell of a held net back and legalizes the
+  diodes around it (1 cell on this build), and the stage stops if one is still off its place.
+- The route around held wires of the mend rounds does not converge in one round: the first round's 251 nets
+  left 121 markers on met1, and later passes that free the held nets near the markers made it worse (93 and
+  about 300 markers; 28 after a second pass of the fourth round). Main therefore runs six one-pass rounds;
+  the held route keeps its last pass, not its best. A detailed route of the merged database itself could
+  not work, since that database holds no global-route guides.
 - `lra_eco` transition, attempts: (1) repair to the limit: 915 pins over 1.0 ns in the resize run,
   on 120 nets, 110 of which the ECO did not change, since its route of every signal net lengthens them;
   (2) a slew repair in the mend stage after that route: it changed 89 cells in the congested region and its
