@@ -263,8 +263,8 @@ Sign-off of ``lra``
 ------------------
 
 ``signoff run signoff/lra.toml --record`` in the project folder at 99d60a8, on the sixth round's final
-database, passed every check that had finished when this was written; its DRC (the kit's KLayout deck) was
-still running after 28 minutes, so the run gave no verdict and wrote no record. Setup at ss, tt and ff in ``func`` +0.054, +4.352 and +4.887 ns, hold
+database, gave ``SIGNOFF PASS lra: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`` (DRC
+3 of 3 after 2,501 s; figures in ``runs/signoff.csv``). Setup at ss, tt and ff in ``func`` +0.054, +4.352 and +4.887 ns, hold
 +0.208, +0.075 and +0.057 ns; electrical 19 of 19, routing 6 of 6, LVS 10 of 10, antennas, IR (0.58% on
 VGND) and every check before them passed. The project's own checks (``scripts/own.mk own-checks`` on the same
 build) passed: scan shift through all ten chains, four-state simulation, clock insertion up to 3.38 ns at

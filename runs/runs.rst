@@ -47,7 +47,7 @@ all-route 4         ddcb700    repair route  -0.356              -0.356     -0.1
 all-route 4 final   ddcb700    GDS           -0.379              -0.379     -0.132             0           0           not read
 all-route 5         (53b108a)  repair route  -0.413              -0.413     -0.230             0           20          not read
 all-route 6         53b108a    repair route  -0.665              -0.850     +0.004             0           20          not read
-all-route 6 lra     99d60a8    GDS           +0.054              0          +0.057             0           not ended   637,722
+all-route 6 lra     99d60a8    GDS           +0.054              0          +0.057             0           0           637,722
 ==================  =========  ============  ==================  =========  =================  ==========  ==========  ===============
 
 Placement timing uses ideal clocks, and placement is detailed placement. Overflow is the three-round
@@ -108,5 +108,5 @@ repair with the working tree of 53b108a less its rule that holds the nets into c
 brackets), stopped during the first mend's route; all-route 6 is the route at 53b108a. Their setup and hold
 figures are the first mend round's reading of the extracted route, before its repair, and their DRC figure
 is the route's own count after its antenna round. The all-route 6 lra row is the sign-off's figures of ``lra`` from the six mend
-rounds at 99d60a8 (``signoff run signoff/lra.toml --record`` in the project folder); its DRC check had not
-ended when the row was written, and its cell area the sixth round's reading before its one buffer.
+rounds at 99d60a8 (``signoff run signoff/lra.toml --record`` in the project folder); its DRC figure is the
+sign-off's DRC check, and its cell area the sixth round's reading before its one buffer.

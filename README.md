@@ -31,14 +31,14 @@ first mend's extraction read hold at +0.004 ns at ff and setup at -0.665 ns at s
 brought their routes to no marker by their own count. The flow's own timing of the final database on the
 views' parasitics reads setup +0.054 ns at ss, hold +0.207, +0.075 and +0.057 ns at ss, tt and ff in `func`,
 and no slew pin over the limit at ss. Its sign-off (`signoff run signoff/lra.toml --record` in the project
-folder at 99d60a8, lock compared) had passed every check but DRC when this was written, and its DRC had not
-finished, so it gave no verdict and wrote no record: setup +0.054, +4.352 and +4.887 ns and hold +0.208,
-+0.075 and +0.057 ns at ss, tt and ff in `func`, no pin over the slew limit, routing, LVS (10 of 10), antennas
-and IR (0.58% on VGND) pass; the project's own checks passed on it (`OWN_CHECKS PASS`: clock insertion 3.38 ns
-at ss, SRAM input slew 0.454 ns, hold buffers 0.83% of cell area). The release bars were not applied.
-`lra_eco` has not been built from this flow: its ECO's repair ran at 6a7875d (116 cells added, 186 resized,
-678 nets changed), but its route, mend rounds and sign-off have not. Release 1.1 has not been built as one
-command.
+folder at 99d60a8, lock compared) gave `SIGNOFF PASS lra: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record` (DRC 3 of 3 after 2,501 s), with its figures in `runs/signoff.csv`: setup +0.054, +4.352 and
++4.887 ns and hold +0.208, +0.075 and +0.057 ns at ss, tt and ff in `func`, no pin over the slew limit,
+routing, LVS (10 of 10), antennas and IR (0.58% on VGND) pass; the project's own checks passed on it
+(`OWN_CHECKS PASS`: clock insertion 3.38 ns at ss, SRAM input slew 0.454 ns, hold buffers 0.83% of cell area).
+The release bars were not applied. `lra_eco` has not been built from this flow: its ECO's repair ran at
+6a7875d (116 cells added, 186 resized, 678 nets changed), but its route, mend rounds and sign-off have not.
+Release 1.1 has not been built as one command.
 Everything in the table and the verdicts below is release 1.0's.
 
 - The engineering revision `lra` is **signed off**: SIGNOFF PASS, and the release bars pass.
@@ -122,9 +122,6 @@ Open items:
   the stages that each commit changed rather than as one command, and `lra_eco` has not been routed from
   this flow (its ECO's repair ran). No `make signoff` has run from an empty build folder as one command; the
   base's route and mend rounds alone take about 2.4 hours after the post-route repair.
-- Main's `lra` at 99d60a8 is not signed off: its sign-off passed every check that ended, but its DRC had not
-  ended when the session's time ran out, so there is no verdict and no record for it. Release 1.0's `lra`
-  stays the signed-off one.
 - `lra_eco` is not signed off: it misses transition at ss (393 pins between 1.0 and 1.34 ns; figures in the
   table and in `signoff/pending`).
 - The release run is not one command from empty: the flow takes about 8 hours from an empty build folder, so
