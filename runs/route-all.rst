@@ -300,4 +300,7 @@ What was not run
   groute stage put them; the router's source was not read on that point. That it puts nets into clock gates
   with the nets between buffers is read from the wires of the detailed route in the same way.
 - The hold mend's cells are named after their round (``mend_placed_hold_*``), so the project's hold-buffer
-  share check, which counts cells named ``hold*``, does not count them (14 cells on this build).
+  share check, which counted cells named ``hold*``, did not count them (14 cells on this build). It now counts
+  ``*mend*_hold_*`` as well: on this build's final database 542 cells, 0.84% of cell area (the run in the
+  project folder after 0d7c78e), where the pattern ``*_hold_*`` alone also took in 10 scan registers named
+  ``substitute_hold_reg``.

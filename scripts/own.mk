@@ -16,7 +16,9 @@ OWN_FLOORPLAN_DB ?= $(OWN_FLOW)/taps.odb
 OWN_PLACED_DB ?= $(OWN_FLOW)/chains.odb
 OWN_INSERTION_LIMIT_NS ?= 3.5
 OWN_HOLD_LIMIT_PCT ?= 8
-OWN_HOLD_PATTERN ?= hold*
+# Hold repair's cells (hold*) and the mend rounds' delay cells (<round>_placed_hold_*); registers whose RTL
+# names hold _hold_ stay out, since no mend round's name is in theirs
+OWN_HOLD_PATTERN ?= hold* *mend*_hold_*
 OWN_SRAM_SLEW_LIMIT_NS ?= 0.5
 OWN_SRAM_MACROS ?= 10
 OWN_TIMEOUT ?= 600

@@ -61,7 +61,11 @@ foreach inst [$block getInsts] {
     set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     set cell_area [expr {$cell_area + $area}]
     incr cells
-    if {[string match $pattern [$inst getName]]} {
+    set named 0
+    foreach one $pattern {
+        if {[string match $one [$inst getName]]} { set named 1 }
+    }
+    if {$named} {
         set hold_area [expr {$hold_area + $area}]
         incr holds
         dict incr hold_masters [$master getName]
