@@ -269,7 +269,10 @@ database, gave ``SIGNOFF PASS lra: 29 passed; not applicable: frozen, rebuilt, l
 VGND) and every check before them passed. The project's own checks (``scripts/own.mk own-checks`` on the same
 build) passed: scan shift through all ten chains, four-state simulation, clock insertion up to 3.38 ns at
 ss, SRAM input slew 0.454 ns at worst, hold buffers 0.83% of cell area (528 cells, the mend rounds' 14
-delay cells not among them), floorplan, and each self-test.
+delay cells not among them), floorplan, and each self-test. The release bars, applied to the same build by
+``signoff run signoff/lra.toml --release`` in the project folder at 0d7c78e, pass: ``SIGNOFF PASS lra: 30
+passed; not applicable: frozen, rebuilt, levels, faults`` (DRC 3 of 3 after 2,578 s; setup +0.054 ns and hold
++0.057 ns at worst, power 234.5 mW on the workload).
 
 .. image:: allroute6_routed.png
 

@@ -36,7 +36,8 @@ faults, record` (DRC 3 of 3 after 2,501 s), with its figures in `runs/signoff.cs
 +4.887 ns and hold +0.208, +0.075 and +0.057 ns at ss, tt and ff in `func`, no pin over the slew limit,
 routing, LVS (10 of 10), antennas and IR (0.58% on VGND) pass; the project's own checks passed on it
 (`OWN_CHECKS PASS`: clock insertion 3.38 ns at ss, SRAM input slew 0.454 ns, hold buffers 0.83% of cell area).
-The release bars were not applied. `lra_eco` has not been built from this flow: its ECO's repair ran at
+The release bars, applied to the same build in the project folder at 0d7c78e (`signoff run signoff/lra.toml
+--release`), pass: `SIGNOFF PASS lra: 30 passed; not applicable: frozen, rebuilt, levels, faults`. `lra_eco` has not been built from this flow: its ECO's repair ran at
 6a7875d (116 cells added, 186 resized, 678 nets changed), but its route, mend rounds and sign-off have not.
 Release 1.1 has not been built as one command.
 Everything in the table and the verdicts below is release 1.0's.
