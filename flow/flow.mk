@@ -127,8 +127,10 @@ flow-eco: flow-eco-repair
 # shows, buffer SRAM inputs over their limit, and route the changed nets with those of every marker of the
 # router's check (clock nets among them) and every antenna fault around the held wires, with up to three
 # antenna rounds. Arguments: target, the target before it, stage name, database and result under the output
-# folder, extra inputs and settings of the repair, and the route's passes (1 if empty; each later pass also
-# routes the held nets within 3 um of the last pass's markers).
+# folder, extra inputs and settings of the repair, the route's passes (1 if empty; each later pass also
+# routes the held nets within 3 um of the last pass's markers), and what the route frees: the changed and
+# marked nets if empty, or 'all' for every net but the tree's nets between buffers and into clock gates, with
+# one antenna round, as the routes after the post-route repair and the ECO do.
 define mend_stages
 .PHONY: $(1)-extract $(1)-repair $(1)
 $(1)-extract: $(2)
@@ -140,7 +142,7 @@ $(1)-repair: $(1)-extract
 		env $(7) MEND_FROM=$(4) MEND_RC=$(5) MEND_TO=$(5)_placed $$(OPENROAD) flow/mend.tcl
 $(1): $(1)-repair
 	@$$(STAGE) $(3) $$(HELD) $$(addprefix $$(FLOW_OUT)/$(5)_placed.,def nets cells) -- \
-		$$(call held_route,$$(FLOW_OUT)/$(5)_placed,$$(FLOW_OUT)/$(5),$$(FLOW_OUT)/reports/$(3).drc.rpt,changed,$(or $(8),1),3)
+		$$(call held_route,$$(FLOW_OUT)/$(5)_placed,$$(FLOW_OUT)/$(5),$$(FLOW_OUT)/reports/$(3).drc.rpt,$(or $(9),changed),$(or $(8),1),$(if $(9),1,3))
 endef
 
 # Mend the repaired route in four rounds. On the resize run two rounds served: the first left 4 of 26 markers
@@ -203,25 +205,32 @@ flow-eco-route-revision: flow-eco-repair-revision
 	@$(STAGE) lra_eco_route $(HELD) $(addprefix $(ECO_OUT)/lra_eco_placed.,def nets cells) -- \
 		$(call held_route,$(ECO_OUT)/lra_eco_placed,$(ECO_OUT)/lra_eco_routed,$(FLOW_OUT)/reports/lra_eco.drc.rpt,all,1)
 
-# Mend the ECO's markers and antenna faults twice, as the base's mend stages do, with the slew repair on the
-# extracted wires (drivers sized on their wires, far loads buffered) and the hold and setup mends, since the
-# ECO's route of every net lengthens nets and moves the skew as the base's does. The slew repair was off from
-# the resize run on: there it changed 89 cells in the congested region east of the middle macro row, and the
-# route around the held wires left 209 markers there (record "Mending the routed database"); the registers at
-# their pins and the route of every net after the ECO have changed that region since.
+# Mend the ECO's markers and antenna faults in five rounds of one pass each, as the base's mend stages do,
+# with the slew repair on the extracted wires (drivers sized on their wires, far loads buffered) and the hold
+# and setup mends, since the ECO's route of every net lengthens nets and moves the skew as the base's does.
+# The slew repair was off from the resize run on: there it changed 89 cells in the congested region east of
+# the middle macro row, and the route around the held wires left 209 markers there (record "Mending the routed
+# database"); the registers at their pins and the route of every net after the ECO have changed that region
+# since.
 ECO_MEND_SDC := constraints/lra_eco_flow.sdc
 ECO_MEND_ENV := FLOW_SDC=$(ECO_MEND_SDC) MEND_WIRE_SLEW=1 $(BASE_MEND_ENV)
 $(eval $(call mend_stages,flow-eco-mend-revision,flow-eco-route-revision,lra_eco_mend,eco/lra_eco_routed,eco/lra_eco_mend,\
-	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
+	$(ECO_MEND_SDC),$(ECO_MEND_ENV),,all))
 $(eval $(call mend_stages,flow-eco-mend-again-revision,flow-eco-mend-revision,lra_eco_mend_again,eco/lra_eco_mend,eco/lra_eco_mend_again,\
 	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
+$(eval $(call mend_stages,flow-eco-mend-third-revision,flow-eco-mend-again-revision,lra_eco_mend_third,eco/lra_eco_mend_again,\
+	eco/lra_eco_mend_third,$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
+$(eval $(call mend_stages,flow-eco-mend-fourth-revision,flow-eco-mend-third-revision,lra_eco_mend_fourth,eco/lra_eco_mend_third,\
+	eco/lra_eco_mend_fourth,$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
+$(eval $(call mend_stages,flow-eco-mend-fifth-revision,flow-eco-mend-fourth-revision,lra_eco_mend_fifth,eco/lra_eco_mend_fourth,\
+	eco/lra_eco_mend_fifth,$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
 
 # A setup round on the mend run's lra_eco: setup repaired by sizing alone, with slew and capacitance left as
 # they are and the kept region kept out, for the one path that the ECO's route left short. It leaves out the
 # long-net repairs of the closing rounds once tried after the mend rounds, whose routes crowded the channel
 # mouths (record "Closing the production revision on its extracted wires").
 ECO_SETUP_ENV := FLOW_SDC=$(ECO_MEND_SDC) MEND_ELECTRICAL=0 MEND_SETUP_SIZE=1 MEND_KEEP="2250 950 2800 1300"
-$(eval $(call mend_stages,flow-eco-setup-revision,flow-eco-mend-again-revision,lra_eco_setup,eco/lra_eco_mend_again,eco/lra_eco_setup,\
+$(eval $(call mend_stages,flow-eco-setup-revision,flow-eco-mend-fifth-revision,lra_eco_setup,eco/lra_eco_mend_fifth,eco/lra_eco_setup,\
 	$(ECO_MEND_SDC),$(ECO_SETUP_ENV)))
 
 # A keep round after the setup round sizes drivers of nets over the slew limit only where the stronger master

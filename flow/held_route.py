@@ -279,6 +279,16 @@ def lock_held_cells():
         inst.setPlacementStatus("LOCKED")
 
 
+# Where every placed cell stood before an antenna repair, so that the cells which it moves can be told apart
+before_repair = {}
+
+
+def lock_for_repair():
+    before_repair.clear()
+    before_repair.update((inst.getName(), inst.getLocation()) for inst in block.getInsts())
+    lock_held_cells()
+
+
 def moved_held_cells():
     return [inst.getName() for inst, status in movable if inst.getLocation() != locations[inst.getName()]]
 
@@ -289,16 +299,33 @@ def restore_held_cells():
         return
     held_names = set(placements)
     diodes = []
+    freed = []
     frozen = []
     design.evalTclString("global_route -start_incremental")
     for inst in moved:
         inst.setLocation(*locations[inst.getName()])
+    boxes = [inst.getBBox() for inst in moved]
+
+    def overlaps_moved(inst):
+        box = inst.getBBox()
+        return any(box.xMin() < other.xMax() and other.xMin() < box.xMax() and box.yMin() < other.yMax()
+                   and other.yMin() < box.yMax() for other in boxes)
+
+    # The repair's diodes, and the other cells that it moved or that a held cell now put back overlaps, are
+    # legalized again; every other cell stays where it is. On the first mend of the production revision the
+    # repair's legalization put a hold buffer where a clock gate of a held net had stood (DPL-0033 after it
+    # went back), when only the diodes were legalized.
     for inst in block.getInsts():
         status = inst.getPlacementStatus()
         if status != "PLACED":
             continue
-        if inst.getMaster().getName() == diode_master and inst.getName() not in held_names:
+        if inst.getName() in held_names:
+            inst.setPlacementStatus("LOCKED")
+            frozen.append(inst)
+        elif inst.getMaster().getName() == diode_master:
             diodes.append(inst)
+        elif before_repair.get(inst.getName()) != inst.getLocation() or overlaps_moved(inst):
+            freed.append(inst)
         else:
             inst.setPlacementStatus("LOCKED")
             frozen.append(inst)
@@ -308,7 +335,8 @@ def restore_held_cells():
     lock_held_cells()
     design.evalTclString("global_route -end_incremental -allow_congestion")
     log(f"{len(moved)} cells of held nets moved by the antenna repair and put back, e.g. {moved[0].getName()};"
-        f" the diodes of the routed nets ({len(diodes)}) legalized around them")
+        f" the diodes of the routed nets ({len(diodes)}) and {len(freed)} other cells that the repair moved or"
+        f" that they overlap legalized around them")
 
 
 locations = {inst.getName(): inst.getLocation() for inst, status in movable}
@@ -339,7 +367,7 @@ log("global route done")
 
 # Routing every net, protect the global route's antenna faults with diodes first, as the global route stage does
 if env["HELD_RELEASE"] == "all":
-    lock_held_cells()
+    lock_for_repair()
     design.evalTclString("repair_antennas $antenna_diode -iterations 5 -ratio_margin 30")
     restore_held_cells()
     log("antenna repair on the global route done")
@@ -350,7 +378,7 @@ log("detailed route done")
 for antenna_round in range(int(env["HELD_ANTENNA_ROUNDS"])):
     if design.evalTclString("check_antennas") == "0":
         break
-    lock_held_cells()
+    lock_for_repair()
     design.evalTclString("repair_antennas $antenna_diode -ratio_margin 10")
     restore_held_cells()
     design.evalTclString(f"detailed_route -output_drc {report} -droute_end_iter {rounds} -verbose 1")
