@@ -208,10 +208,11 @@ flow-eco-route-revision: flow-eco-repair-revision
 # Mend the ECO's markers and antenna faults in five rounds of one pass each, as the base's mend stages do,
 # with the slew repair on the extracted wires (drivers sized on their wires, far loads buffered) and the hold
 # and setup mends, since the ECO's route of every net lengthens nets and moves the skew as the base's does.
-# The slew repair was off from the resize run on: there it changed 89 cells in the congested region east of
-# the middle macro row, and the route around the held wires left 209 markers there (record "Mending the routed
-# database"); the registers at their pins and the route of every net after the ECO have changed that region
-# since.
+# The first round routes every net again but the held clock nets: on the 0d7c78e build its route of 494
+# changed and marked nets around the held wires stood at 875 markers, 370 of them east of the middle macro
+# row, and its route of every net at 4 (197757e). The second round's route of 840 nets around the held wires
+# still stood at 259 to 267 markers after 20 rounds, and the production revision's transition at 466 pins over
+# 1.0 ns before it (record "Routing every net after the repair"), so these rounds do not yet close lra_eco.
 ECO_MEND_SDC := constraints/lra_eco_flow.sdc
 ECO_MEND_ENV := FLOW_SDC=$(ECO_MEND_SDC) MEND_WIRE_SLEW=1 $(BASE_MEND_ENV)
 $(eval $(call mend_stages,flow-eco-mend-revision,flow-eco-route-revision,lra_eco_mend,eco/lra_eco_routed,eco/lra_eco_mend,\

@@ -279,22 +279,69 @@ passed; not applicable: frozen, rebuilt, levels, faults`` (DRC 3 of 3 after 2,57
 The picture shows the final cells of this build in the colors of the README's picture; the flow's
 ``image_routed`` stage drew it.
 
+The production revision on this base
+------------------------------------
+
+``lra_eco`` was built on this build's ``lra`` (commits 0d7c78e to 197757e, in the same build folder). Its
+ECO repair (``lra_eco_repair``, 156 s) added 116 cells and resized 185, and changed 676 nets; the ECO's
+route of every net but the 385 held clock nets took 3,090 s and left 6 markers by its own count after its
+antenna round. The first mend round's extraction read the production limits on that route::
+
+    report: slow setup wns -0.303 ns tns -0.303 ns
+    fast hold wns 0.048 ns tns 0.000 ns
+    max slew violations 879
+
+The 877 slew pins over 1.0 ns at ss (worst 1.48 ns) are 394 antenna diodes, 98 scan enable inputs (``SCE``)
+and the loads of long nets. The round sized 23 drivers and buffered 27 on 47 nets, sized the worst setup
+path to -0.136 ns and delayed 3 endpoints, and changed 489 nets. Routed around the held wires, as the base's
+rounds do, its 494 nets stood at 875 markers, 370 of them in the box east of the middle macro row (x 2,250 to
+2,800 um, y 950 to 1,300 um), and the second round's route of 259 nets was stopped in its antenna round at
+about 670 violations. Commit 197757e therefore routes every net but the held clock nets again in the first
+mend round, as the ECO does, and runs five rounds of one pass. Its first run of that route stopped in the
+merge with DPL-0033: the antenna repair's legalization had put the hold buffer ``hold17419`` where the clock
+gate ``g_link[0].u_rx.u_buffer.g_word[2].u_gate.u_cell`` of a held net stood, and only the diodes were
+legalized around the cell put back. Commit 197757e legalizes the cells that the repair moved or that a
+restored cell overlaps as well (116 cells on the second run). That run took 3,411 s and left 4 markers.
+
+The second round's extraction, before its repair::
+
+    report: slow setup wns 0.034 ns tns 0.000 ns
+    fast hold wns -0.003 ns tns -0.003 ns
+    max slew violations 467
+    cell count 66196 area 646711 um2
+
+Setup and hold are thus within what the rounds mend, but 466 pins stay over 1.0 ns at ss (worst 1.39 ns on
+the scan enable inputs of ``u_release.writer_notice_crossing[15]`` to ``[23]`` and the diodes beside them):
+181 diodes, 93 scan enable inputs, the rest loads of long nets. The route of every net routes the nets that
+the first round repaired anew and lengthens others, so the count fell from 877 to 466, not to zero. The
+second round sized 23 drivers and buffered 13 on 31 nets and delayed 11 endpoints (314 changed nets); its
+route of 840 nets around the held wires (521 of them held nets beside the changed cells) stood at 259 to 267
+markers from its 16th to its 20th round (664 s) and at 514 in its first antenna round, where the run was
+stopped. No later round, fill, view or sign-off of ``lra_eco`` ran on this build.
+
+This build's ``lra`` stages and the ECO's route ran with ``flow/held_route.py`` as of 53b108a; only the
+ECO's mend rounds ran with 197757e's, by ``make -o flow-eco-route-revision flow-handoff-eco``, so that the
+base was not built again. A build from 197757e runs the base's routes with the new legalization after each
+antenna repair; whether they equal this build's was not tried.
+
 Next steps
 ----------
 
-- Build ``lra_eco`` on this base: its ECO's repair ran at 6a7875d with the placement-estimate slew repair
-  after the timing repair and passed the point where it stopped before (344 nets over 0.95 ns repaired, 116
-  cells added, 186 resized, 34 hold buffers, 678 nets changed); its route of every net, its mend rounds with
-  the slew, hold and setup mends, and its sign-off have not run.
+- The production revision's transition: the route of every net after a repair regenerates long-net slew
+  misses (877 pins after the ECO's route, 466 after the first mend round's), and a route of the changed nets
+  around the held wires does not converge on this placement. Either a route of only the changed nets that
+  converges (about 100 cells), or a base whose long nets, scan enable nets and diode-laden nets meet 1.0 ns
+  with margin before its route, so that the ECO has little to change.
 - Make the held route keep its best pass rather than its last, and find why a freed held net meets more held
   vias than the markers that freed it cleared.
-- A route of only the changed nets after the post-route repair (about 100 cells) is still untried.
 
 What was not run
 ----------------
 
 - The scratch builds' figures come from their stage logs; their databases were not kept.
 - The route of only the changed nets was not taken further, and a change of about 100 cells was not routed.
+- ``lra_eco`` on this base went no further than its second mend round's route, which was stopped; its fill,
+  views and sign-off did not run, so its figures above are the flow's own readings of the extracted routes.
 - The builds of ddcb700 and of 53b108a without its clock-gate rule were stopped or went no further than the
   hand-off views, and neither was timed by sign-off.
 - The mend rounds' check is the router's own check on the merged database; the fifth round's result was not

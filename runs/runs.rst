@@ -48,6 +48,8 @@ all-route 4 final   ddcb700    GDS           -0.379              -0.379     -0.1
 all-route 5         (53b108a)  repair route  -0.413              -0.413     -0.230             0           20          not read
 all-route 6         53b108a    repair route  -0.665              -0.850     +0.004             0           20          not read
 all-route 6 lra     99d60a8    GDS           +0.054              0          +0.057             0           0           637,722
+all-route 6 eco     0d7c78e    ECO route     -0.303              -0.303     +0.048             0           6           643,147
+all-route 6 mend    197757e    ECO mend 1    +0.034              0          -0.003             0           4           646,711
 ==================  =========  ============  ==================  =========  =================  ==========  ==========  ===============
 
 Placement timing uses ideal clocks, and placement is detailed placement. Overflow is the three-round
@@ -109,4 +111,9 @@ brackets), stopped during the first mend's route; all-route 6 is the route at 53
 figures are the first mend round's reading of the extracted route, before its repair, and their DRC figure
 is the route's own count after its antenna round. The all-route 6 lra row is the sign-off's figures of ``lra`` from the six mend
 rounds at 99d60a8 (``signoff run signoff/lra.toml --record`` in the project folder); its DRC figure is the
-sign-off's DRC check, and its cell area the sixth round's reading before its one buffer.
+sign-off's DRC check, and its cell area the sixth round's reading before its one buffer. The all-route 6 eco row is
+``lra_eco``'s ECO on that ``lra`` and its route of every net, both run at 0d7c78e, and the all-route 6 mend row its first mend round, whose route of every net ran
+at 197757e. Their setup and hold figures are the next mend round's reading of the extracted route before
+its repair, with the production revision's hold uncertainty, and their DRC figure the route's own count
+after its antenna round. Neither was filled or signed off: transition stood at 877 and 466 pins over 1.0 ns
+at ss (record "Routing every net after the repair").

@@ -35,11 +35,16 @@ folder at 99d60a8, lock compared) gave `SIGNOFF PASS lra: 29 passed; not applica
 faults, record` (DRC 3 of 3 after 2,501 s), with its figures in `runs/signoff.csv`: setup +0.054, +4.352 and
 +4.887 ns and hold +0.208, +0.075 and +0.057 ns at ss, tt and ff in `func`, no pin over the slew limit,
 routing, LVS (10 of 10), antennas and IR (0.58% on VGND) pass; the project's own checks passed on it
-(`OWN_CHECKS PASS`: clock insertion 3.38 ns at ss, SRAM input slew 0.454 ns, hold buffers 0.83% of cell area).
-The release bars, applied to the same build in the project folder at 0d7c78e (`signoff run signoff/lra.toml
---release`), pass: `SIGNOFF PASS lra: 30 passed; not applicable: frozen, rebuilt, levels, faults`. `lra_eco` has not been built from this flow: its ECO's repair ran at
-6a7875d (116 cells added, 186 resized, 678 nets changed), but its route, mend rounds and sign-off have not.
-Release 1.1 has not been built as one command.
+(`OWN_CHECKS PASS`: clock insertion 3.38 ns at ss, SRAM input slew 0.454 ns, hold buffers 0.83% of cell area;
+0.84% with the mend rounds' delay cells, which the check counts since 5e07e2d). The release bars, applied to
+the same build in the project folder at 0d7c78e (`signoff run signoff/lra.toml --release`), pass: `SIGNOFF
+PASS lra: 30 passed; not applicable: frozen, rebuilt, levels, faults`. `lra_eco` was built on it as far as its
+second mend round and not signed off (record "Routing every net after the repair", section "The production
+revision on this base"): its ECO (116 cells added, 185 resized) and its route of every net (3,090 s, 6
+markers) left 877 pins over 1.0 ns at ss; the first mend round, which at 197757e routes every net again (3,411
+s, 4 markers), left 466 (worst 1.39 ns), with setup +0.034 ns at ss and hold -0.003 ns at ff by the flow's
+reading; the second round's route of its changed nets around the held wires stood at 259 to 267 markers and
+was stopped. Release 1.1 has not been built as one command.
 Everything in the table and the verdicts below is release 1.0's.
 
 - The engineering revision `lra` is **signed off**: SIGNOFF PASS, and the release bars pass.
@@ -120,9 +125,12 @@ and at the measured input slews is extrapolated.
 Open items:
 
 - Release 1.1 has not been built: main's `lra` was built at 99d60a8 in a folder that began empty, but from
-  the stages that each commit changed rather than as one command, and `lra_eco` has not been routed from
-  this flow (its ECO's repair ran). No `make signoff` has run from an empty build folder as one command; the
-  base's route and mend rounds alone take about 2.4 hours after the post-route repair.
+  the stages that each commit changed rather than as one command, and its `lra_eco` went no further than its
+  second mend round (above), whose route was stopped. No `make signoff` has run from an empty build folder as
+  one command; the base's route and mend rounds alone take about 2.4 hours after the post-route repair, and
+  the ECO's route and first mend round about 1.8 hours more. That build's `lra` stages and its ECO's route ran
+  with `flow/held_route.py` as of 53b108a and its mend rounds with 197757e's, whose legalization after an
+  antenna repair the base's routes have not run with.
 - `lra_eco` is not signed off: it misses transition at ss (393 pins between 1.0 and 1.34 ns; figures in the
   table and in `signoff/pending`).
 - The release run is not one command from empty: the flow takes about 8 hours from an empty build folder, so
@@ -148,33 +156,37 @@ Open items:
   diodes around it (1 cell on this build), and the stage stops if one is still off its place.
 - The route around held wires of the mend rounds does not converge in one round: the first round's 251 nets
   left 121 markers on met1, and later passes that free the held nets near the markers made it worse (93 and
-  about 300 markers; 28 after a second pass of the fourth round). Main therefore runs six one-pass rounds;
-  the held route keeps its last pass, not its best. A detailed route of the merged database itself could
-  not work, since that database holds no global-route guides.
-- `lra_eco` transition, attempts: (1) repair to the limit: 915 pins over 1.0 ns in the resize run,
-  on 120 nets, 110 of which the ECO did not change, since its route of every signal net lengthens them;
-  (2) a slew repair in the mend stage after that route: it changed 89 cells in the congested region and its
-  held route left 209 markers there (trial on the resize run's ECO); (3) the ECO's repair with a 5% margin:
-  462 pins (worst 1.34 ns), the mend run's figure; a 10% margin changed 1,062 cells on the resize run's base,
-  which with the route's diodes would pass the 3% bound; (4) closing rounds on the extracted wires with the
-  congested region kept out of the repairs: `repair_design` there leaves 110 pins on 19 nets, since it
-  buffers by its own Steiner estimate, which reads a detoured route short, so the rounds also size up those
-  nets' drivers or buffer them, and repair setup by sizing. They left 55 slew pins at ss by the flow's
-  count, 42 of them on 8 nets driven from inside the kept region, and setup at +0.096 ns by the flow on the
-  extraction of round 9, but 13 markers of the router check after 10 rounds, 5 of them shorts at the south
-  mouth of the channel between the second and third macros of the middle row, where their routes around the
-  held wires stood still from round 5 on. A sign-off of that result without `--record` gave setup +0.096 ns
-  at ss, 55 slew pins (worst 1.224 ns) and 4 shorts in its routing check; an 11th round that also freed the
-  held nets near the markers stood at 31 and 34 markers after two passes. (5) A round after the setup round
-  that sized 68 of the 75 drivers in place, buffering nothing: its route of 387 nets left 303 markers, 120 in
-  the kept region and 63 at the south mouths of the channels on either side of the middle row's second macro.
-  What limits it is the held route in the crowded parts of the die: a changed long net is routed again whole
-  and takes the shortest way round the macros. (6) The keep round: sizing only where the stronger master fits
-  the routed wires, routing nothing, took 69 pins out (462 to 393); of the other 64 drivers, 58 have no
-  stronger master that fits their wires and 6 none at all. Not tried: the base flow's repair toward 1.0 ns
-  before its route (design review finding 10), which reruns `lra` from placement. Records "Closing the
-  production revision on its extracted wires", "Meeting the production revision's setup by sizing" and
-  "Sizing drivers on their routed wires".
+  about 300 markers; 28 after a second pass of the fourth round). Main therefore runs six one-pass rounds; the
+  held route keeps its last pass, not its best. A detailed route of the merged database itself could not work,
+  since that database holds no global-route guides. On `lra_eco` it did not converge at all: its first mend
+  round's 494 nets stood at 875 markers, 370 of them east of the middle macro row, so main's first ECO mend
+  round routes every net again (197757e), and its second round's 840 nets stood at 259 to 267.
+- `lra_eco` transition, attempts: (1) repair to the limit: 915 pins over 1.0 ns in the resize run, on 120
+  nets, 110 of which the ECO did not change, since its route of every signal net lengthens them; (2) a slew
+  repair in the mend stage after that route: it changed 89 cells in the congested region and its held route
+  left 209 markers there (trial on the resize run's ECO); (3) the ECO's repair with a 5% margin: 462 pins
+  (worst 1.34 ns), the mend run's figure; a 10% margin changed 1,062 cells on the resize run's base, which
+  with the route's diodes would pass the 3% bound; (4) closing rounds on the extracted wires with the
+  congested region kept out of the repairs: `repair_design` there leaves 110 pins on 19 nets, since it buffers
+  by its own Steiner estimate, which reads a detoured route short, so the rounds also size up those nets'
+  drivers or buffer them, and repair setup by sizing. They left 55 slew pins at ss by the flow's count, 42 of
+  them on 8 nets driven from inside the kept region, and setup at +0.096 ns by the flow on the extraction of
+  round 9, but 13 markers of the router check after 10 rounds, 5 of them shorts at the south mouth of the
+  channel between the second and third macros of the middle row, where their routes around the held wires
+  stood still from round 5 on. A sign-off of that result without `--record` gave setup +0.096 ns at ss, 55
+  slew pins (worst 1.224 ns) and 4 shorts in its routing check; an 11th round that also freed the held nets
+  near the markers stood at 31 and 34 markers after two passes. (5) A round after the setup round that sized
+  68 of the 75 drivers in place, buffering nothing: its route of 387 nets left 303 markers, 120 in the kept
+  region and 63 at the south mouths of the channels on either side of the middle row's second macro. What
+  limits it is the held route in the crowded parts of the die: a changed long net is routed again whole and
+  takes the shortest way round the macros. (6) The keep round: sizing only where the stronger master fits the
+  routed wires, routing nothing, took 69 pins out (462 to 393); of the other 64 drivers, 58 have no stronger
+  master that fits their wires and 6 none at all. (7) On main's base, whose post-route repair and mend rounds
+  repair toward 0.95 ns with the registers at their pins, the ECO and its route of every net left 877 pins and
+  the first mend round, which routes every net again, 466 (worst 1.39 ns; 181 diodes and 93 scan enable inputs
+  among them), and the second round's route of its changed nets around the held wires did not converge (259 to
+  267 markers, stopped). Records "Closing the production revision on its extracted wires", "Meeting the
+  production revision's setup by sizing" and "Sizing drivers on their routed wires".
 - In release 1.0 the input registers of links 0, 2, 8 and 9 lie 0.8 to 1.5 mm (median) from their ports, the
   SRAM read registers 0.3 to 1.5 mm from the read pins and the output registers a median of 493 um from theirs,
   against the plan (record "Registers at their pins"). Main places them within 21 um, and the floorplan
