@@ -212,13 +212,14 @@ flow-eco-route-revision: flow-eco-repair-revision
 # changed and marked nets around the held wires stood at 875 markers, 370 of them east of the middle macro
 # row, and its route of every net at 4 (197757e). The second round's route of 840 nets around the held wires
 # still stood at 259 to 267 markers after 20 rounds, and the production revision's transition at 466 pins over
-# 1.0 ns before it (record "Routing every net after the repair"), so these rounds do not yet close lra_eco.
+# 1.0 ns before it (record "Routing every net after the repair"), so the second round routes every net again
+# too (2,000 to 3,400 s a round); these rounds do not yet close lra_eco.
 ECO_MEND_SDC := constraints/lra_eco_flow.sdc
 ECO_MEND_ENV := FLOW_SDC=$(ECO_MEND_SDC) MEND_WIRE_SLEW=1 $(BASE_MEND_ENV)
 $(eval $(call mend_stages,flow-eco-mend-revision,flow-eco-route-revision,lra_eco_mend,eco/lra_eco_routed,eco/lra_eco_mend,\
 	$(ECO_MEND_SDC),$(ECO_MEND_ENV),,all))
 $(eval $(call mend_stages,flow-eco-mend-again-revision,flow-eco-mend-revision,lra_eco_mend_again,eco/lra_eco_mend,eco/lra_eco_mend_again,\
-	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
+	$(ECO_MEND_SDC),$(ECO_MEND_ENV),,all))
 $(eval $(call mend_stages,flow-eco-mend-third-revision,flow-eco-mend-again-revision,lra_eco_mend_third,eco/lra_eco_mend_again,\
 	eco/lra_eco_mend_third,$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
 $(eval $(call mend_stages,flow-eco-mend-fourth-revision,flow-eco-mend-third-revision,lra_eco_mend_fourth,eco/lra_eco_mend_third,\
