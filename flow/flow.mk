@@ -220,12 +220,12 @@ $(eval $(call mend_stages,flow-eco-mend-revision,flow-eco-route-revision,lra_eco
 	$(ECO_MEND_SDC),$(ECO_MEND_ENV),,all))
 $(eval $(call mend_stages,flow-eco-mend-again-revision,flow-eco-mend-revision,lra_eco_mend_again,eco/lra_eco_mend,eco/lra_eco_mend_again,\
 	$(ECO_MEND_SDC),$(ECO_MEND_ENV),,all))
-$(eval $(call mend_stages,flow-eco-mend-third-revision,flow-eco-mend-again-revision,lra_eco_mend_third,eco/lra_eco_mend_again,\
-	eco/lra_eco_mend_third,$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
-$(eval $(call mend_stages,flow-eco-mend-fourth-revision,flow-eco-mend-third-revision,lra_eco_mend_fourth,eco/lra_eco_mend_third,\
-	eco/lra_eco_mend_fourth,$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
-$(eval $(call mend_stages,flow-eco-mend-fifth-revision,flow-eco-mend-fourth-revision,lra_eco_mend_fifth,eco/lra_eco_mend_fourth,\
-	eco/lra_eco_mend_fifth,$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
+$(eval $(call mend_stages,flow-eco-mend-third-revision,flow-eco-mend-again-revision,lra_eco_mend_third,eco/lra_eco_mend_again,eco/lra_eco_mend_third,\
+	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
+$(eval $(call mend_stages,flow-eco-mend-fourth-revision,flow-eco-mend-third-revision,lra_eco_mend_fourth,eco/lra_eco_mend_third,eco/lra_eco_mend_fourth,\
+	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
+$(eval $(call mend_stages,flow-eco-mend-fifth-revision,flow-eco-mend-fourth-revision,lra_eco_mend_fifth,eco/lra_eco_mend_fourth,eco/lra_eco_mend_fifth,\
+	$(ECO_MEND_SDC),$(ECO_MEND_ENV)))
 
 # A setup round on the mend run's lra_eco: setup repaired by sizing alone, with slew and capacitance left as
 # they are and the kept region kept out, for the one path that the ECO's route left short. It leaves out the

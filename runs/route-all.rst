@@ -317,7 +317,20 @@ the first round repaired anew and lengthens others, so the count fell from 877 t
 second round sized 23 drivers and buffered 13 on 31 nets and delayed 11 endpoints (314 changed nets); its
 route of 840 nets around the held wires (521 of them held nets beside the changed cells) stood at 259 to 267
 markers from its 16th to its 20th round (664 s) and at 514 in its first antenna round, where the run was
-stopped. No later round, fill, view or sign-off of ``lra_eco`` ran on this build.
+stopped. Commit a2fe0ae routes every net again in the second round too: that route took 2,721 s and left 8
+markers. The third round's extraction, before its repair::
+
+    report: slow setup wns -0.138 ns tns -0.138 ns
+    fast hold wns 0.024 ns tns 0.000 ns
+    max slew violations 327
+    cell count 66807 area 649254 um2
+
+323 pins stand over 1.0 ns at ss, worst 1.52 ns on ``u_release.release_present[0]_reg/D``: 123 diodes and 90
+scan enable inputs among them. Each round of repair and route of every net thus takes out about a third of
+the pins at 45 to 57 minutes a round, the scan enable inputs hardly fall (98, 93, 90), and each route of
+every net moves setup by a tenth of a nanosecond either way. The third round's repair (14 drivers sized, 12
+buffered, 9 endpoints delayed) ran; its route, fill, views and sign-off of ``lra_eco`` did not run on this
+build.
 
 This build's ``lra`` stages and the ECO's route ran with ``flow/held_route.py`` as of 53b108a; only the
 ECO's mend rounds ran with 197757e's, by ``make -o flow-eco-route-revision flow-handoff-eco``, so that the
@@ -340,8 +353,9 @@ What was not run
 
 - The scratch builds' figures come from their stage logs; their databases were not kept.
 - The route of only the changed nets was not taken further, and a change of about 100 cells was not routed.
-- ``lra_eco`` on this base went no further than its second mend round's route, which was stopped; its fill,
-  views and sign-off did not run, so its figures above are the flow's own readings of the extracted routes.
+- ``lra_eco`` on this base went no further than its third mend round's repair; its route, fill, views and
+  sign-off did not run, so its figures above are the flow's own readings of the extracted routes. Why the
+  mend rounds leave the scan enable inputs over the limit was not read.
 - The builds of ddcb700 and of 53b108a without its clock-gate rule were stopped or went no further than the
   hand-off views, and neither was timed by sign-off.
 - The mend rounds' check is the router's own check on the merged database; the fifth round's result was not

@@ -50,6 +50,7 @@ all-route 6         53b108a    repair route  -0.665              -0.850     +0.0
 all-route 6 lra     99d60a8    GDS           +0.054              0          +0.057             0           0           637,722
 all-route 6 eco     0d7c78e    ECO route     -0.303              -0.303     +0.048             0           6           643,147
 all-route 6 mend    197757e    ECO mend 1    +0.034              0          -0.003             0           4           646,711
+all-route 6 mend 2  a2fe0ae    ECO mend 2    -0.138              -0.138     +0.024             0           8           649,254
 ==================  =========  ============  ==================  =========  =================  ==========  ==========  ===============
 
 Placement timing uses ideal clocks, and placement is detailed placement. Overflow is the three-round
@@ -112,8 +113,8 @@ figures are the first mend round's reading of the extracted route, before its re
 is the route's own count after its antenna round. The all-route 6 lra row is the sign-off's figures of ``lra`` from the six mend
 rounds at 99d60a8 (``signoff run signoff/lra.toml --record`` in the project folder); its DRC figure is the
 sign-off's DRC check, and its cell area the sixth round's reading before its one buffer. The all-route 6 eco row is
-``lra_eco``'s ECO on that ``lra`` and its route of every net, both run at 0d7c78e, and the all-route 6 mend row its first mend round, whose route of every net ran
-at 197757e. Their setup and hold figures are the next mend round's reading of the extracted route before
+``lra_eco``'s ECO on that ``lra`` and its route of every net, both run at 0d7c78e, and the all-route 6 mend and mend 2 rows its first and second mend rounds, whose routes of every net ran
+at 197757e and a2fe0ae. Their setup and hold figures are the next mend round's reading of the extracted route before
 its repair, with the production revision's hold uncertainty, and their DRC figure the route's own count
-after its antenna round. Neither was filled or signed off: transition stood at 877 and 466 pins over 1.0 ns
+after its antenna round. None was filled or signed off: transition stood at 877, 466 and 323 pins over 1.0 ns
 at ss (record "Routing every net after the repair").

@@ -39,12 +39,13 @@ routing, LVS (10 of 10), antennas and IR (0.58% on VGND) pass; the project's own
 0.84% with the mend rounds' delay cells, which the check counts since 5e07e2d). The release bars, applied to
 the same build in the project folder at 0d7c78e (`signoff run signoff/lra.toml --release`), pass: `SIGNOFF
 PASS lra: 30 passed; not applicable: frozen, rebuilt, levels, faults`. `lra_eco` was built on it as far as its
-second mend round and not signed off (record "Routing every net after the repair", section "The production
-revision on this base"): its ECO (116 cells added, 185 resized) and its route of every net (3,090 s, 6
-markers) left 877 pins over 1.0 ns at ss; the first mend round, which at 197757e routes every net again (3,411
-s, 4 markers), left 466 (worst 1.39 ns), with setup +0.034 ns at ss and hold -0.003 ns at ff by the flow's
-reading; the second round's route of its changed nets around the held wires stood at 259 to 267 markers and
-was stopped. Release 1.1 has not been built as one command.
+third mend round's repair and not signed off (record "Routing every net after the repair", section "The
+production revision on this base"): its ECO (116 cells added, 185 resized) and its route of every net (3,090
+s, 6 markers) left 877 pins over 1.0 ns at ss; the first and second mend rounds, which at 197757e and a2fe0ae
+route every net again (3,411 and 2,721 s, 4 and 8 markers), left 466 and 323 (worst 1.52 ns; 90 scan enable
+inputs among them), with setup -0.138 ns at ss and hold +0.024 ns at ff by the flow's reading after the
+second; a route of only the changed nets around the held wires stood at 875 and at 259 to 267 markers. Release
+1.1 has not been built as one command.
 Everything in the table and the verdicts below is release 1.0's.
 
 - The engineering revision `lra` is **signed off**: SIGNOFF PASS, and the release bars pass.
@@ -124,13 +125,13 @@ and at the measured input slews is extrapolated.
 
 Open items:
 
-- Release 1.1 has not been built: main's `lra` was built at 99d60a8 in a folder that began empty, but from
-  the stages that each commit changed rather than as one command, and its `lra_eco` went no further than its
-  second mend round (above), whose route was stopped. No `make signoff` has run from an empty build folder as
-  one command; the base's route and mend rounds alone take about 2.4 hours after the post-route repair, and
-  the ECO's route and first mend round about 1.8 hours more. That build's `lra` stages and its ECO's route ran
-  with `flow/held_route.py` as of 53b108a and its mend rounds with 197757e's, whose legalization after an
-  antenna repair the base's routes have not run with.
+- Release 1.1 has not been built: main's `lra` was built at 99d60a8 in a folder that began empty, but from the
+  stages that each commit changed rather than as one command, and its `lra_eco` went no further than its third
+  mend round's repair (above). No `make signoff` has run from an empty build folder as one command; the base's
+  route and mend rounds alone take about 2.4 hours after the post-route repair, and the ECO's route and first
+  mend round about 1.8 hours more. That build's `lra` stages and its ECO's route ran with `flow/held_route.py`
+  as of 53b108a and its mend rounds with 197757e's, whose legalization after an antenna repair the base's
+  routes have not run with.
 - `lra_eco` is not signed off: it misses transition at ss (393 pins between 1.0 and 1.34 ns; figures in the
   table and in `signoff/pending`).
 - The release run is not one command from empty: the flow takes about 8 hours from an empty build folder, so
@@ -183,10 +184,11 @@ Open items:
   routed wires, routing nothing, took 69 pins out (462 to 393); of the other 64 drivers, 58 have no stronger
   master that fits their wires and 6 none at all. (7) On main's base, whose post-route repair and mend rounds
   repair toward 0.95 ns with the registers at their pins, the ECO and its route of every net left 877 pins and
-  the first mend round, which routes every net again, 466 (worst 1.39 ns; 181 diodes and 93 scan enable inputs
-  among them), and the second round's route of its changed nets around the held wires did not converge (259 to
-  267 markers, stopped). Records "Closing the production revision on its extracted wires", "Meeting the
-  production revision's setup by sizing" and "Sizing drivers on their routed wires".
+  the first two mend rounds, which route every net again, 466 and 323 (worst 1.52 ns; 90 scan enable inputs
+  among them), about a third fewer a round at 45 to 57 minutes each; a route of a round's changed nets around
+  the held wires did not converge (259 to 267 markers). Records "Closing the production revision on its
+  extracted wires", "Meeting the production revision's setup by sizing" and "Sizing drivers on their routed
+  wires".
 - In release 1.0 the input registers of links 0, 2, 8 and 9 lie 0.8 to 1.5 mm (median) from their ports, the
   SRAM read registers 0.3 to 1.5 mm from the read pins and the output registers a median of 493 um from theirs,
   against the plan (record "Registers at their pins"). Main places them within 21 um, and the floorplan
