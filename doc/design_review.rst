@@ -52,7 +52,7 @@ Findings
    * - 5
      - The SRAM's Liberty limits ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns. At the slow corner the best buffer gives 43 ps and a scan flop 76 ps, so 180 or more macro pins fail and ``repair_design`` stops (RSZ-0090). The macro's other inputs default to 0.5 ns, tighter than the block's 1.5 ns.
      - high
-     - The flow reads a run-time copy of the view without the 0.04 ns limit, the SDC holds every macro input to 0.5 ns, the address pins are listed as macro pins with that reason, and ``wmask0`` is tied high.
+     - The flow reads a run-time copy of the view that holds every macro input to 0.5 ns in place of the 0.04 ns limit, and the own SRAM input slew check measures the macro inputs against 0.5 ns. The SDC sets 1.5 ns on the design (1.0 ns in ``lra_eco``) and no pin limit, and the sign-off holds ``addr0``, ``addr1`` and ``wmask0`` to that limit through their macro-pin entry. ``wmask0`` is tied high.
      - the own SRAM input slew check of ``make signoff`` (worst 0.480 ns at ss in the closing run; 1.565 ns at ``addr1[0]`` of bank 6 in the release run, after ``lra``'s second route; 0.556 ns at ``din0[6]`` of bank 6 in the resize run, one pin over 0.5 ns; 0.456 ns at ``addr0[6]`` of bank 3 in the mend run, after the mend stage buffered ``din0[6]`` beside its pin) and its electrical check
      - passes on ``lra`` (mend run)
    * - 6

@@ -94,10 +94,12 @@ judged in its verdict cycle, in this order, and the first rule that applies deci
 9   any other configuration frame                                            applied
 ==  =======================================================================  =====================
 
-A frame with ``link_first`` high inside it ends there with a length error, and the word with
-``link_first`` starts a new frame. A frame whose ``link_valid`` falls before word 7 ends there with a length
-error. The verdict cycle of a frame that ends early is the cycle after the one in which it ends. Valid words after a trailer, or after such an ending, without a new ``link_first`` are orphan words:
-each run of them counts as one length error and is dropped. Malformed input is reported and never repaired.
+A frame with ``link_first`` high inside it, or whose ``link_valid`` falls before word 7, ends early with a
+length error. It ends in the cycle in which ``link_valid`` is low or ``link_first`` comes again, and its verdict
+cycle is the one after. The word with ``link_first`` starts a new frame. ``link_first`` is ignored while
+``link_valid`` is low. Valid words after a trailer, or after such an ending, without a new ``link_first`` are
+orphan words: each run of them counts as one length error and is dropped. Malformed input is reported and
+never repaired.
 
 Only an accepted frame is written to its slot. Each outcome other than accepted or applied increments the
 link's counter of that kind. Each link holds a desynchronized status, which is set in the cycle after the
@@ -120,7 +122,8 @@ a board crossing (X mod 4 = P), after alignment (see Reset and alignment).
 
 In the release cycle the block:
 
-- takes the slot of X, the expected crossing X and a snapshot of the active settings
+- takes the slot of X, the expected crossing X and a snapshot of the active settings as they stand in
+  cycle r - 1
 - takes the present mask, which holds each link's scoreboard bit of the slot as it stands in cycle r - 1
 - takes each link's desynchronized status as it stands in cycle r - 1
 - clears the slot's scoreboard bits of every link
@@ -192,10 +195,10 @@ Map M[0] to M[7]    4 each  word 3, 4p+3:4p       M[p] = p         0 to 9, each 
 Map M[8], M[9]      4 each  word 4, 7:0           M[p] = p         0 to 9, each link once
 ==================  ======  ====================  ===============  =========================================
 
-Other bits of words 1 to 4, and word 6, are ignored. Word 5 holds commands: bit 0 requests a readback frame
-and bit 1 clears every counter and flag. An applied frame writes all shadow fields together at the end of the
-cycle after its verdict cycle (V + 1), and its commands act at the same edge. More than one request before the readback leaves gives
-one readback frame.
+Word 5 holds commands: bit 0 requests a readback frame and bit 1 clears every counter and flag. Other bits of
+words 1 to 6 are ignored. An applied frame writes all shadow fields together at the end of the cycle after its
+verdict cycle (V + 1), and its commands act at the same edge. More than one request before the readback leaves
+gives one readback frame.
 
 The orbit boundary is the cycle B in which the counter goes to 0 at its end, so B = c + 1 for the
 ``bx_strobe`` in cycle c. At the end of B the shadow set is copied to the active set if it is legal. A shadow
@@ -252,31 +255,40 @@ Beat   Bits        Content
 =====  ==========  =========================================================================
 
 Bits not listed are zero. Counters are 16 bits and stop at 65535, except the event count, which has 32 bits
-and wraps. A flag is set when its counter increments and stays set until the clear command or reset.
+and wraps. A flag stays set until the clear command or reset.
 
 Counters
 --------
 
-=====================  ======================================================================
-Counter                Increments
-=====================  ======================================================================
-length error           each frame with a length error, and each run of orphan words
-CRC error              each frame with a CRC error
-header error           each frame with a header error
-desynchronized         each event slice dropped as desynchronized
-late                   each event slice dropped as late, and each accepted frame cancelled
-missing slice          each event with output in which the enabled link's slice is substituted
-orbit errors           an ``orbit_strobe`` while the counter is not at 3563, and a wrap from 3563
-                       without ``orbit_strobe``
-strobe errors          a release due less than eight cycles after the last start, and an
-                       ``orbit_strobe`` without ``bx_strobe``
-bunch-strobe spacing   each ``bx_strobe`` that is not exactly two cycles after the previous one
-settings rejected      each orbit boundary with an illegal shadow set
-crossing mismatches    each present slice whose stored crossing differs from the event's
-events sent            each event with output
-=====================  ======================================================================
+=====================  ======================================================  ================================
+Counter                Increments                                              At the end of
+=====================  ======================================================  ================================
+length error           each frame with a length error, and each run of orphan  V + 1
+                       words
+CRC error              each frame with a CRC error                             V + 1
+header error           each frame with a header error                          V + 1
+desynchronized         each event slice dropped as desynchronized              V + 1
+late                   each event slice dropped as late, and each accepted     V + 1, and V + 12 for a cancelled
+                       frame cancelled                                         frame
+missing slice          each event with output in which the enabled link's      r + 3
+                       slice is substituted
+orbit errors           an ``orbit_strobe`` whose ``bx_strobe`` moves the       c + 2
+                       counter from a value other than 3563, and a wrap from
+                       3563 without ``orbit_strobe``
+strobe errors          a release due less than eight cycles after the last     r for a release, c + 2 for an
+                       start, and an ``orbit_strobe`` without ``bx_strobe``    ``orbit_strobe``
+bunch-strobe spacing   each ``bx_strobe`` that is not exactly two cycles       c + 2
+                       after the previous one
+settings rejected      each orbit boundary with an illegal shadow set          B
+crossing mismatches    each present slice whose stored crossing differs from   r + 4
+                       the event's
+events sent            each event with output                                  r + 5
+=====================  ======================================================  ================================
 
-Link counters count frames of every type on their link, configuration frames on link 0 included.
+V is the verdict cycle, and for a run of orphan words the cycle after its first word is at the pins. r is the
+release cycle, B the orbit boundary and c the cycle in which the strobe is at the pins. Each flag is set at the
+edge at which its counter increments. Link counters count frames of every type on their link, configuration
+frames on link 0 included.
 
 Reset and alignment
 -------------------
@@ -289,13 +301,13 @@ cycle c - 1, so the first cycle in which the ports accept a transfer is the cycl
 readback frame in flight is cut off.
 
 The reset clears the elastic buffers, the writers, the scoreboard, the counters, the flags and the
-desynchronized status, and it sets both register sets to their reset values. The SRAM contents are not
-cleared, because the scoreboard governs them.
+desynchronized status, sets both register sets to their reset values and drops a waiting readback request. The
+SRAM contents are not cleared, because the scoreboard governs them.
 
-After reset the block is not aligned. Until the first ``orbit_strobe`` has set the crossing counter, nothing is
-released, event slices are dropped, and no counter increments, so that strobe is not an orbit error.
-Configuration frames are applied as usual. The boundary of that first strobe copies a legal shadow set and
-counts no rejection.
+After reset the block is not aligned. Until the first ``orbit_strobe`` has set the crossing counter, event
+slices are dropped and no counter increments. A ``bx_strobe`` before that aligning ``orbit_strobe`` releases
+nothing, and the aligning strobe counts no error. Configuration frames are applied as usual. The boundary of
+that first strobe copies a legal shadow set and counts no rejection.
 
 Where requests meet
 -------------------
@@ -308,9 +320,12 @@ in one cycle                            crossings, because a frame of the releas
                                         never sets its bit.
 write and read of one bank address      Never happens. A release cancels the writes of its crossing from the
                                         release cycle on, and reads the slot in the eight cycles that follow.
-                                        After an early ``orbit_strobe`` a frame of the new orbit may write a
-                                        slot that a release of the old orbit is still reading, each word at
-                                        least two cycles after its read, so the event is intact.
+                                        A frame of the new orbit may write a slot that the last release of
+                                        the old orbit is still reading (after an early ``orbit_strobe``, a
+                                        change of phase at the boundary, or ``bx_strobe`` pulses less than
+                                        two cycles apart), but only to a word at least two behind the word
+                                        being read. Each word is then written at least two cycles after its
+                                        read, so the event is intact.
 release against a frame in flight       Every accepted frame of the released crossing whose bit is clear in
                                         cycle r - 1 is cancelled and counted late, wherever it is between
                                         its verdict and its set.
@@ -336,4 +351,5 @@ reset against traffic                   See Reset and alignment. Frames cut by t
 ======================================  ==================================================================
 
 Where two increments of one counter fall in one cycle, both count. Where the clear command acts in the same
-cycle as an increment or a flag being set, the clear wins.
+cycle as an increment or a flag being set, the clear wins. A clear at the end of r + 3 also drops the crossing
+mismatches of release r.

@@ -299,8 +299,10 @@ macro arcs get a 10% derate and every figure that rests on them is an estimate.
 
 The macro's Liberty limits ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns of transition, which no cell meets at
 the slow corner, and its other inputs to the file's default of 0.5 ns. The flow reads a run-time copy of the view
-without the 0.04 ns limit, the SDC holds every macro input to 0.5 ns, and the address pins are listed as macro
-pins with that reason.
+that holds every macro input to 0.5 ns instead, and the project's own SRAM input slew check measures every macro
+input but the clocks against 0.5 ns. The SDC sets a maximum transition of 1.5 ns on the design (1.0 ns in
+``lra_eco``) and no pin limit. The sign-off holds ``addr0``, ``addr1`` and ``wmask0`` to that limit through their
+macro-pin entry, which gives the 0.04 ns limit as its reason.
 
 The SRAM contents are not reset. The scoreboard decides which slots hold valid slices.
 
