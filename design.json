@@ -43,8 +43,8 @@
     "plusargs": [
       "+test=workload",
       "+test=late_sweep",
-      "+test=strobes",
-      "+test=settings",
+      "+test=strobes,boundary_read_strobes",
+      "+test=settings,boundary_read_phase",
       "+test=bad_frames",
       "+test=desync",
       "+test=distance",

@@ -35,13 +35,13 @@ Findings
      - An extra ``bx_strobe`` (pulses 2, 3, 4 and 6 cycles after a release) brings the next release 6 cycles after the last. Two events then need the read ports and the framer at once, so one loses its last beats or ``out_first`` rises inside it. An early orbit strobe at L = 200 releases crossing 3364 four cycles after crossing 1000.
      - high
      - A release or readback start needs eight cycles since the last start. A release due sooner is made without output and counted as a strobe error. Each ``bx_strobe`` that is not exactly two cycles after the previous one is counted.
-     - bench run +test=strobes, with an extra and a missing ``bx_strobe`` and an early and a missing orbit strobe in the event train and in the gap, a write behind a read after an early orbit strobe, and a set due on the early-orbit clear
+     - bench run +test=strobes,boundary_read_strobes, with an extra and a missing ``bx_strobe`` and an early and a missing orbit strobe in the event train and in the gap, a write behind a read after an early orbit strobe, and a set due on the early-orbit clear; its second case sends ``bx_strobe`` in every cycle after a regular orbit strobe, so the next orbit's first slot-0 slice is written behind the old orbit's last read
      - passes
    * - 3
      - The latency, phase or gap start changes at the orbit strobe with L above 3564 - G. Going from L = 200 to 100 never releases events 3364 to 3440 and leaves their bits set, and going back releases them twice. A phase change invents 20 events with every link desynchronized. At the wrap a slot is reused after 59 board crossings, so L = 252 loses 58 events an orbit.
      - high
      - L lies from 16 to 3564 - G and is at most 232, one board crossing short of the slot reuse at the wrap (row a below). Frames for gap crossings are rejected, so at the orbit boundary the release point is always in the gap. A shadow set outside the legal range, or with a map that is not a permutation, is not activated and is flagged.
-     - bench run +test=settings, with latency, phase, gap start, map and enables changed over six orbits, and illegal sets with L = 233 and with a map that names a link twice
+     - bench run +test=settings,boundary_read_phase, with latency, phase, gap start, map and enables changed over six orbits, and illegal sets with L = 233 and with a map that names a link twice; its second case changes the phase from 3 to 1 at a regular boundary, so the next orbit's first slot-0 slice is written behind the old orbit's last read
      - passes
    * - 4
      - Beat 0 was to carry 12 + 10 + 10 + 10 x 32 = 352 bits in a 320-bit beat, so no bit assignment existed.

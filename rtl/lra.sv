@@ -48,7 +48,6 @@ module lra
     logic [SLOT_BITS-1:0]     clear_slot;
     logic                     bank_read_enable;
     logic [SLOT_BITS+2:0]     bank_read_address;
-    logic                     read_old_orbit;
     logic [NUM_LINKS-1:0]     present_row;
     logic                     rd_valid;
     logic                     rd_readback;
@@ -188,7 +187,6 @@ module lra
         .clear_slot            (clear_slot),
         .bank_read_enable      (bank_read_enable),
         .bank_read_address     (bank_read_address),
-        .read_old_orbit        (read_old_orbit),
         .rd_valid              (rd_valid),
         .rd_readback           (rd_readback),
         .rd_word               (rd_word),
@@ -278,7 +276,6 @@ module lra
             .write_data    (bank_write_data[link]),
             .read_enable   (bank_read_enable),
             .read_address  (bank_read_address),
-            .read_old_orbit(read_old_orbit),
             .read_data     (bank_read_data[link])
         );
 

@@ -34,7 +34,6 @@ module lra_release
     output logic [SLOT_BITS-1:0]         clear_slot,
     output logic                         bank_read_enable,
     output logic [SLOT_BITS+2:0]         bank_read_address,
-    output logic                         read_old_orbit,
     output logic                         rd_valid,
     output logic                         rd_readback,
     output logic [2:0]                   rd_word,
@@ -309,18 +308,6 @@ module lra_release
             bank_read_address <= {slot_of(notice_crossing), 3'd0};
         end else if (bank_read_enable) begin
             bank_read_address[2:0] <= bank_read_address[2:0] + 3'd1;
-        end
-    end
-
-    // Mark a read that an early orbit clear overtook
-    // Only the banks' assertions use it, since a frame of the new orbit may then write the slot behind the read.
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            read_old_orbit <= 1'b0;
-        end else if (notice_event) begin
-            read_old_orbit <= 1'b0;
-        end else if (orbit_clear && bank_read_enable) begin
-            read_old_orbit <= 1'b1;
         end
     end
 

@@ -9,7 +9,6 @@ module lra_slice_bank
     input  logic [WORD_BITS-1:0] write_data,
     input  logic                 read_enable,
     input  logic [SLOT_BITS+2:0] read_address,
-    input  logic                 read_old_orbit,
     output logic [WORD_BITS-1:0] read_data
 );
 
@@ -30,13 +29,13 @@ module lra_slice_bank
         .dout1 (read_data)
     );
 
-    // Check that no slot is written while the release reads it
-    // After an early orbit strobe a frame of the new orbit may write a slot that an older release still
-    // reads, but each word at least two cycles after its read.
+    // Check the bank's rule wherever a release reads: no write to the address read in the same cycle, and a
+    // write to the slot under read only to a word at least two behind the word being read, so that each word
+    // is written at least two cycles after its read.
     assert property (@(posedge clk) disable iff (rst)
         !$past(1'b1, 2)
         || !(write_enable && read_enable && write_address[SLOT_BITS+2:3] == read_address[SLOT_BITS+2:3])
-        || (read_old_orbit && {1'b0, write_address[2:0]} + 4'd2 <= {1'b0, read_address[2:0]}))
+        || {1'b0, write_address[2:0]} + 4'd2 <= {1'b0, read_address[2:0]})
         else $error("bank write at slot %0d word %0d while word %0d is read", write_address[SLOT_BITS+2:3],
                     write_address[2:0], read_address[2:0]);
 

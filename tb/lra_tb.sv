@@ -52,7 +52,10 @@ module lra_tb;
   logic [191:0] stim [StimDepth];
   logic [327:0] expect_mem [ExpectDepth];
   string test_name;
+  string case_names [$];
+  int case_index = 0;
   real period_ns = FuncPeriod;
+  realtime deadline = 0.0;
   int end_cycle = 0;
   int figure_latency = 0;
   bit running = 1'b0;
@@ -450,8 +453,8 @@ module lra_tb;
     end
   endfunction
 
-  // Finish
-  task automatic finish_run();
+  // Finish a case, then start the next one or end the run
+  task automatic finish_case();
     if (expect_mem[ep][327:320] != ExpEnd) report_error($sformatf("expected record %0d never reached", ep));
     if (expected_active) report_error("run ends inside an expected frame");
     $display("checked %0d events and %0d readback frames in %0d cycles", events_checked, readbacks_checked, cycle);
@@ -465,36 +468,25 @@ module lra_tb;
         $display("mean spacing with the orbit gap included: %0.3f cycles over %0d events",
                  real'(last_event_cycle - first_event_cycle) / real'(event_count - 1), event_count);
     end
+    case_index++;
+    if (case_index < case_names.size()) begin
+      start_case();
+      return;
+    end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
   endtask
 
-  // Per cycle: drive inputs and check outputs on the falling edge
-  always @(negedge clk) begin
-    if (running) begin
-      drive_inputs(cycle);
-      check_protocol(cycle);
-      check_expected(cycle);
-      measure(cycle);
-      if (cycle >= end_cycle) finish_run();
-      cycle++;
-    end
-  end
+  // Load a case and clear what the last one left in the drivers, checkers and figures
+  task automatic start_case();
+    bit reset_first;
+    cycle = 0;
+    test_name = case_names[case_index];
 
-  initial begin
-    if ($value$plusargs("period_ns=%f", period_ns)) $display("clock period %0.3f ns", period_ns);
-    if (!$value$plusargs("test=%s", test_name)) begin
-      $display("no +test given");
-      $display("BENCH FAIL");
-      $finish;
-    end
-    for (int link = 0; link < 10; link++) begin
-      frame_active[link] = 1'b0;
-      train_left[link] = 0;
-    end
-    stim[0] = '0;
-    expect_mem[0] = '0;
+    // Read the case files
+    for (int index = 0; index < StimDepth; index++) stim[index] = '0;
+    for (int index = 0; index < ExpectDepth; index++) expect_mem[index] = '0;
     $readmemh({"tests/cases/", test_name, ".stim.hex"}, stim);
     $readmemh({"tests/cases/", test_name, ".expect.hex"}, expect_mem);
     if (stim[0][191:188] != StimHeader || stim[0][31:0] != Magic || expect_mem[0][327:320] != ExpHeader
@@ -505,14 +497,93 @@ module lra_tb;
     end
     end_cycle = int'(stim[0][187:160]);
     figure_latency = int'(stim[0][43:32]);
+
+    // A later case relies on its own reset, because the block keeps the state that the last case left
+    reset_first = 1'b0;
+    for (int index = 1; index < StimDepth && stim[index][191:188] != StimEnd && stim[index][187:160] == '0; index++)
+      if (stim[index][191:188] == StimReset) reset_first = 1'b1;
+    if (case_index > 0 && !reset_first) report_error($sformatf("case %s does not begin with a reset", test_name));
+
+    // Clear the drivers, checkers and figures
+    sp = 1;
+    ep = 1;
+    payload_valid = 1'b0;
+    for (int link = 0; link < 10; link++) begin
+      frame_active[link] = 1'b0;
+      train_left[link] = 0;
+    end
+    strobe_next = -1;
+    strobe_left = 0;
+    strobe_spacing = 2;
+    strobe_bx = 1'b1;
+    strobe_orbit_first = 1'b0;
+    reset_start = 0;
+    reset_end = 0;
+    mirror_counter = 0;
+    mirror_update = -1;
+    mirror_orbit = 1'b0;
+    expected_active = 1'b0;
+    expected_readback = 1'b0;
+    train_events_left = 0;
+    dont_care_end = -1;
+    events_checked = 0;
+    readbacks_checked = 0;
+    frame_beat = -1;
+    last_event_cycle = -1;
+    train_spacing_sum = 0;
+    train_spacing_count = 0;
+    first_event_cycle = -1;
+    event_count = 0;
+    worst_latency = -1;
+    deadline = $realtime + (end_cycle + 500) * period_ns;
     $display("test %s: %0d cycles", test_name, end_cycle);
+  endtask
+
+  // Per cycle: drive inputs and check outputs on the falling edge
+  always @(negedge clk) begin
+    if (running) begin
+      drive_inputs(cycle);
+      check_protocol(cycle);
+      check_expected(cycle);
+      measure(cycle);
+      if (cycle >= end_cycle) finish_case();
+      else cycle++;
+    end
+  end
+
+  // Run the cases of +test, which may name several, one after another
+  initial begin
+    int comma;
+    string names;
+    if ($value$plusargs("period_ns=%f", period_ns)) $display("clock period %0.3f ns", period_ns);
+    if (!$value$plusargs("test=%s", names)) begin
+      $display("no +test given");
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    // Split the case list at its commas
+    forever begin
+      comma = -1;
+      for (int index = 0; index < names.len(); index++)
+        if (comma < 0 && names[index] == ",") comma = index;
+      if (comma < 0) break;
+      case_names.push_back(names.substr(0, comma - 1));
+      names = names.substr(comma + 1, names.len() - 1);
+    end
+    case_names.push_back(names);
+    start_case();
+
+    // Run the clock, and stop a case that outlives its length
     fork
       forever #(period_ns / 2.0) clk = ~clk;
-      begin
-        #((end_cycle + 500) * period_ns);
-        $display("watchdog: run did not finish");
-        $display("BENCH FAIL");
-        $finish;
+      forever begin
+        #(100.0 * period_ns);
+        if ($realtime > deadline) begin
+          $display("watchdog: run did not finish");
+          $display("BENCH FAIL");
+          $finish;
+        end
       end
     join_none
     running = 1'b1;

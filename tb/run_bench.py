@@ -108,6 +108,14 @@ def run_name(plusargs):
     return ",".join(arg.lstrip("+") for arg in plusargs.split())
 
 
+def run_tests(plusargs):
+    """Case names of one run; +test may name several, separated by commas."""
+    for arg in plusargs.split():
+        if arg.startswith("+test="):
+            return arg[len("+test="):].split(",")
+    return []
+
+
 # Copy the RTL with another EB_DEPTH default
 def copy_rtl(files, build, depth):
     target = os.path.join(build, "rtl-copy")
@@ -206,7 +214,7 @@ def error_lines(log):
 
 def selftest_run(binary, runs, period, root, test, text, baseline, extra=()):
     """A fault counts as caught only when it adds errors to those of the unmodified run."""
-    plusargs = next(entry for entry in runs if f"+test={test}" in entry.split())
+    plusargs = next(entry for entry in runs if test in run_tests(entry))
     name, passed, seconds, figures, errors, log = run_one(binary, plusargs, period, root, root, extra)
     added = sorted(error_lines(log) - baseline.get(test, set()))
     caught = not passed and bool(added)
@@ -227,7 +235,7 @@ def selftest(binary, runs, period, build, jobs):
     # Errors of the unmodified runs
     baseline = {}
     for test in ("late_sweep", "desync", "workload"):
-        plusargs = next(entry for entry in runs if f"+test={test}" in entry.split())
+        plusargs = next(entry for entry in runs if test in run_tests(entry))
         name, passed, seconds, figures, errors, log = run_one(binary, plusargs, period, root, root)
         baseline[test] = error_lines(log)
         print(f"unmodified {name}: {len(baseline[test])} error(s)", flush=True)
@@ -275,7 +283,7 @@ def main():
         print(f"note: design.json bench.plusargs differs from {os.path.relpath(args.runs, ROOT)}; "
               f"running the latter")
     if args.only:
-        runs = [entry for entry in runs if any(f"+test={name}" in entry.split() for name in args.only)]
+        runs = [entry for entry in runs if any(name in run_tests(entry) for name in args.only)]
     period = design["clocks"][0]["period_ns"]
 
     build = os.path.abspath(args.build)

@@ -777,6 +777,81 @@ def case_settings():
     return case
 
 
+BOUNDARY_SKEWS = [0, 446, 3, 17, 40, 77, 128, 190, 263, 350]
+
+
+def case_boundary_read(name, summary, phase, strobes_in_every_cycle, verdict_after_release):
+    """Crossing 3331 (slot 0) is the last event of an orbit at L = 232 and G = 3332, released in the boundary
+    cycle. The first slot-0 slice of the next orbit, sent at the earliest, is written while slot 0 is read."""
+    case = Case(name, summary)
+    case.maskable = {"spacing", "strobe"}
+    plan = {0: Settings(latency=232, phase=3, gap=3332), 1: Settings(latency=232, phase=phase, gap=3332)}
+    case.reset(0, 20)
+    special = [config_frame(24, plan[0])]
+    standard_start(case)
+    timeline = case.timeline
+
+    # Request the settings of orbit 1 and a readback about 2,000 cycles before the boundary
+    timeline.run_to(0, 2563)
+    special.append(config_frame(timeline.start_of(0, 2563) + BOUNDARY_SKEWS[0], plan[1], readback=True))
+
+    # Pulse the strobes at the wrap, in every cycle for crossings 1 to 8 in the second form
+    wrap = timeline.run_to(0, ORBIT - 1)
+    timeline.run_to(1, 0)
+    case.phase(wrap, "boundary")
+    if strobes_in_every_cycle:
+        for crossing in range(1, 9):
+            timeline.pulse(timeline.cycle + 1)
+
+    # Send the first slot-0 crossing of orbit 1 on every link six cycles before its strobe, which gives the
+    # earliest verdict that is not ahead of the counter
+    if timeline.counter < phase:
+        timeline.run_to(1, phase)
+    behind = [Frame(timeline.start_of(1, phase) - 6, link, 1, phase, 0x20 + link) for link in range(LINKS)]
+    special += behind
+    timeline.run_to(1, 260)
+
+    # Send crossing 7 a cycle early after fast strobes, which start crossing 11 seven cycles after it
+    regular = regular_frames(timeline, lambda o: plan[o], BOUNDARY_SKEWS, first=(0, 3), last=(1, 200))
+    if strobes_in_every_cycle:
+        for frame in regular:
+            if (frame.gen, frame.crossing) == (1, 7):
+                frame.cycle -= 1
+    case.stimulus.frames, dropped = place(regular, special)
+    check([(f.link, f.crossing) for f in dropped] == [(0, 2563)], f"dropped {[(f.link, f.crossing) for f in dropped]}")
+    case.stimulus.end = timeline.cycle + 40
+    case.simulate()
+
+    # Check the settings of each orbit
+    active = [settings for cycle, settings in case.model.boundaries]
+    check(active == [plan[0], plan[1]], f"boundaries {active}")
+
+    # Check that the old slice leaves intact and the new one is accepted a few cycles after the old release
+    release = wrap + 3
+    old = case.event(3331, after=release)
+    check(old.release == release and (old.missing, old.desync) == (0, 0) and old.gens == (0,) * LINKS,
+          f"crossing 3331 at {old.release}")
+    for frame in behind:
+        outcome = case.model.outcomes[case.stimulus.frames.index(frame)]
+        verdict = release + verdict_after_release
+        check(outcome == [(verdict, "accepted"), (verdict + 11, "stored")], f"link {frame.link}: {outcome}")
+    new = case.event(phase, after=release)
+    check((new.missing, new.desync) == (0, 0) and new.gens == tuple(f.gen for f in behind), f"crossing {phase}")
+
+    # Check that only the configuration frame displaces a slice, and that nothing is late, desynchronized or
+    # mismatched
+    events = [f for f in case.model.outputs if not f.readback]
+    check([f.crossing for f in events if f.missing] == [2563], "incomplete events")
+    (readback,) = case.readbacks()
+    check(readback.release > release, f"readback at {readback.release}")
+    for counter in ("late", "desync", "crc", "length", "header"):
+        check(all(link_counter(readback, counter, link) == 0 for link in range(LINKS)), f"{counter} counters")
+    spacing = 8 if strobes_in_every_cycle else 0
+    check(global_counter(readback, "spacing") == spacing and global_counter(readback, "mismatch") == 0,
+          "spacing errors and mismatches")
+    return case
+
+
 def case_bad_frames():
     case = Case("bad_frames", "every kind of bad frame, with the link counters read back")
     settings = Settings()
@@ -1361,6 +1436,12 @@ CASES = {
     "late_sweep": case_late_sweep,
     "strobes": case_strobes,
     "settings": case_settings,
+    "boundary_read_phase": lambda: case_boundary_read(
+        "boundary_read_phase", "phase 3 to 1 at a regular boundary, crossing 1 written while 3331 is read",
+        phase=1, strobes_in_every_cycle=False, verdict_after_release=3),
+    "boundary_read_strobes": lambda: case_boundary_read(
+        "boundary_read_strobes", "strobes in every cycle after the boundary, crossing 3 written while 3331 is read",
+        phase=3, strobes_in_every_cycle=True, verdict_after_release=4),
     "bad_frames": case_bad_frames,
     "desync": case_desync,
     "distance": case_distance,
