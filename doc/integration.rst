@@ -88,12 +88,13 @@ The block has one clock and no asynchronous crossing. It is timed in two modes:
      - normal operation and scan capture
    * - ``shift``
      - 50 ns
-     - held high
-     - shifting the scan chains at 20 MHz
+     - free
+     - shifting the scan chains at 20 MHz, and the switch of ``scan_en`` between shift and capture
 
 Every input is registered at its pin and every output comes straight from a register, so each port path is one
 register and the wire to its pin. The port budgets are part of the specification, and the table gives them for
-``func``. In ``shift`` every port gets 20 ns for input and output delay.
+``func``. In ``shift`` every port gets 20 ns for input and output delay. ``scan_en`` is timed in ``shift`` only,
+with its 20 ns input budget and 0 ns of minimum delay at ss and ff, because ``func`` holds it low.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +120,7 @@ register and the wire to its pin. The port budgets are part of the specification
      - 5.6 ns output
      - 0 ns
      - 6.505 ns
-   * - ``scan_en``, ``scan_in``
+   * - ``scan_in``
      - tester
      - 6.2 ns input
      - 0 ns
