@@ -168,9 +168,16 @@ $(eval $(call mend_stages,flow-mend-fifth,flow-mend-fourth,mend_fifth,mend_fourt
 # which repair_design leaves where its estimate reads a detoured route short: after the fifth round, one scan
 # enable net with 13 loads and 13 diodes stood at 1.96 ns at ss (26 pins), behind a buf_16.
 $(eval $(call mend_stages,flow-mend-sixth,flow-mend-fifth,mend_sixth,mend_fifth,mend_sixth,,$(BASE_MEND_ENV) MEND_WIRE_SLEW=1))
+# Seventh and eighth rounds of the same kind route the last round's marked nets again, one pass each. On the
+# build of commit 95825f5 the sixth round's route of its 3 new buffers' nets, with 21 held nets beside them,
+# left 25 markers in five places, and the seventh's left 5, four of them where three long nets pass the east
+# edge of bank 3's macro. A second pass of the seventh round, which also freed the held nets beside those
+# markers, stood at 22.
+$(eval $(call mend_stages,flow-mend-seventh,flow-mend-sixth,mend_seventh,mend_sixth,mend_seventh,,$(BASE_MEND_ENV) MEND_WIRE_SLEW=1))
+$(eval $(call mend_stages,flow-mend-eighth,flow-mend-seventh,mend_eighth,mend_seventh,mend_eighth,,$(BASE_MEND_ENV) MEND_WIRE_SLEW=1))
 
 # Fill the repaired route
-FINAL_FROM ?= mend_sixth
+FINAL_FROM ?= mend_eighth
 flow-final: flow-$(subst _,-,$(FINAL_FROM))
 	@$(STAGE) final flow/final.tcl $(COMMON) $(KIT) $(FLOW_OUT)/$(FINAL_FROM).odb -- \
 		env FINAL_FROM=$(FINAL_FROM) FINAL_TO=final $(OPENROAD) flow/final.tcl
