@@ -289,12 +289,16 @@ def lock_for_repair():
     lock_held_cells()
 
 
+def placement(inst):
+    return inst.getLocation(), inst.getOrient()
+
+
 def moved_held_cells():
-    return [inst.getName() for inst, status in movable if inst.getLocation() != locations[inst.getName()]]
+    return [inst.getName() for inst, status in movable if placement(inst) != locations[inst.getName()]]
 
 
 def restore_held_cells():
-    moved = [inst for inst, status in movable if inst.getLocation() != locations[inst.getName()]]
+    moved = [inst for inst, status in movable if placement(inst) != locations[inst.getName()]]
     if not moved:
         return
     held_names = set(placements)
@@ -302,8 +306,11 @@ def restore_held_cells():
     freed = []
     frozen = []
     design.evalTclString("global_route -start_incremental")
+    # Put back the orientation too, because a cell that the repair moved to another row was flipped with it
     for inst in moved:
-        inst.setLocation(*locations[inst.getName()])
+        location, orient = locations[inst.getName()]
+        inst.setOrient(orient)
+        inst.setLocation(*location)
     boxes = [inst.getBBox() for inst in moved]
 
     def overlaps_moved(inst):
@@ -339,7 +346,7 @@ def restore_held_cells():
         f" that they overlap legalized around them")
 
 
-locations = {inst.getName(): inst.getLocation() for inst, status in movable}
+locations = {inst.getName(): placement(inst) for inst, status in movable}
 diode_master = design.evalTclString("set antenna_diode")
 log(f"{len(movable)} cells of the held nets locked during the antenna repairs")
 
