@@ -51,6 +51,8 @@ all-route 6 lra     99d60a8    GDS           +0.054              0          +0.0
 all-route 6 eco     0d7c78e    ECO route     -0.303              -0.303     +0.048             0           6           643,147
 all-route 6 mend    197757e    ECO mend 1    +0.034              0          -0.003             0           4           646,711
 all-route 6 mend 2  a2fe0ae    ECO mend 2    -0.138              -0.138     +0.024             0           8           649,254
+shift route         95825f5    repair route  +0.209              0          -0.127             0           26          not read
+shift lra           db71418    GDS           +0.224              0          +0.054             0           16          639,736
 ==================  =========  ============  ==================  =========  =================  ==========  ==========  ===============
 
 Placement timing uses ideal clocks, and placement is detailed placement. Overflow is the three-round
@@ -118,3 +120,9 @@ at 197757e and a2fe0ae. Their setup and hold figures are the next mend round's r
 its repair, with the production revision's hold uncertainty, and their DRC figure the route's own count
 after its antenna round. None was filled or signed off: transition stood at 877, 466 and 323 pins over 1.0 ns
 at ss (record "Routing every net after the repair").
+The shift rows are main's build from an empty build folder after the bank assertion and the ``shift``
+constraints changed (record "Timing scan_en in shift"). The shift route row is the post-route repair's route
+of every net, with the first mend round's reading of its extraction and the route's own marker count. The
+shift lra row is the sign-off's figures of the final database after eight mend rounds (``signoff run
+signoff/lra.toml --record`` at db71418, which failed); its DRC figure is the sign-off's DRC count, all 16 at
+one clock gate that the held route had put back with the wrong orientation.

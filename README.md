@@ -11,56 +11,47 @@ Release 1.0 is the release run (record "Release 1.0" in `runs/`): `make signoff 
 commit ca6e553, in a clone whose build folder began empty. Every figure below is that run's unless it names
 another. Release 1.0 stays buildable at ca6e553.
 
-The flow on main has changed since then. The placement stage holds every port register and every SRAM read
-register in front of its pin during global placement and thins out the box east of the middle macro row and
-the middle row's gaps (record "Registers at their pins"). The post-route repair and the base's mend rounds
-repair slew toward 0.95 ns, and the post-route repair sizes the clock trunk by timing and repairs the nets
-that it adds once more by the placement estimate, which a resize stage after the route did before. The routes
-after the post-route repair and after the production ECO route every net again but the clock tree's nets
-between buffers and into clock gates, which keep their wires, with the clock leaf nets on the signal layers;
-the six mend rounds after the base's route also mend hold and size the worst setup path on the extracted
-wires, and the last sizes or buffers the drivers still over their slew limit there (record "Routing every net
-after the repair"). The stage stamps ignore the parasitics' date
-line, the stream carries no dates, and the handed-off SDC is written with its values resolved.
+Main has changed since then in the flow, the bank assertion, the bench and the `shift` constraints. The
+placement stage holds every port register and every SRAM read register in front of its pin during global
+placement and thins out the box east of the middle macro row and the middle row's gaps (record "Registers at
+their pins"). The post-route repair and the base's mend rounds repair slew toward 0.95 ns, and the post-route
+repair sizes the clock trunk by timing. The routes after the post-route repair and after the production ECO
+route every net again but the clock tree's nets between buffers and into clock gates, which keep their wires;
+the eight mend rounds after the base's route also mend hold and size the worst setup path on the extracted
+wires, and the last three size or buffer the drivers still over their slew limit there (records "Routing every
+net after the repair" and "Timing scan_en in shift"). The bank assertion checks the bank's rule wherever a
+release reads, and `shift` times `scan_en` against its 20 ns input budget, which neither mode did in release
+1.0. Main's RTL differs from release 1.0's only in that assertion; an equivalence run proves the logic the
+same, but synthesis maps it to 42,877 cells against 42,905, so main's layout is a new one.
 
-A build of that flow began from an empty build folder (`make signoff SIGNOFF_ARGS=--record` in the project
-folder at 5c71fd7, 4,292 s from synthesis to the post-route repair), and each later commit ran again from the
-stage that it changed in the same folder; no stage came from another build. Its `lra` at 99d60a8: the route
-after the post-route repair held 373 clock nets and reached 20 markers after its antenna round in 3,532 s; the
-first mend's extraction read hold at +0.004 ns at ff and setup at -0.665 ns at ss, and the six mend rounds
-brought their routes to no marker by their own count. The flow's own timing of the final database on the
-views' parasitics reads setup +0.054 ns at ss, hold +0.207, +0.075 and +0.057 ns at ss, tt and ff in `func`,
-and no slew pin over the limit at ss. Its sign-off (`signoff run signoff/lra.toml --record` in the project
-folder at 99d60a8, lock compared) gave `SIGNOFF PASS lra: 29 passed; not applicable: frozen, rebuilt, levels,
-faults, record` (DRC 3 of 3 after 2,501 s), with its figures in `runs/signoff.csv`: setup +0.054, +4.352 and
-+4.887 ns and hold +0.208, +0.075 and +0.057 ns at ss, tt and ff in `func`, no pin over the slew limit,
-routing, LVS (10 of 10), antennas and IR (0.58% on VGND) pass; the project's own checks passed on it
-(`OWN_CHECKS PASS`: clock insertion 3.38 ns at ss, SRAM input slew 0.454 ns, hold buffers 0.83% of cell area;
-0.84% with the mend rounds' delay cells, which the check counts since 5e07e2d). The release bars, applied to
-the same build in the project folder at 0d7c78e (`signoff run signoff/lra.toml --release`), pass: `SIGNOFF
-PASS lra: 30 passed; not applicable: frozen, rebuilt, levels, faults`. `lra_eco` was built on it as far as its
-third mend round's repair and not signed off (record "Routing every net after the repair", section "The
-production revision on this base"): its ECO (116 cells added, 185 resized) and its route of every net (3,090
-s, 6 markers) left 877 pins over 1.0 ns at ss; the first and second mend rounds, which at 197757e and a2fe0ae
-route every net again (3,411 and 2,721 s, 4 and 8 markers), left 466 and 323 (worst 1.52 ns; 90 scan enable
-inputs among them), with setup -0.138 ns at ss and hold +0.024 ns at ff by the flow's reading after the
-second; a route of only the changed nets around the held wires stood at 875 and at 259 to 267 markers. Release
-1.1 has not been built as one command.
+Main's `lra` was built from an empty build folder in 2 h 31 min of stages (`make flow-handoff` in the project
+folder, stages at ad9e55e to db71418; record "Timing scan_en in shift"). The flow's own timing of its final
+database reads setup +0.224 ns at ss and hold +0.054 ns at ff, no slew pin over the limit, and the `scan_en`
+paths in `shift` +22.054 ns of setup at ss and +0.438 ns of hold at ff. Its sign-off at db71418 (`signoff run
+signoff/lra.toml --record`, figures not kept) gave `SIGNOFF FAIL lra (not signed off): 23 passed; failed:
+grid, routing, ir, drc, lvs, clocks`. Setup, hold, constraints, power (235.0 mW), bench, coverage, mutants and
+the gate-level runs passed. The grid, routing, IR, LVS and DRC failures all come from one clock gate that the
+held route put back in its place but not its orientation, which 6159b3f mends. The clock failure is the port
+registers' skew at ss, 0.705 ns against 0.5 ns (55 of 684 registers over), and the project's own clock check
+reads an insertion of 3.53 ns at ss against 3.5 ns. Both are open. `lra_eco` has not been built on this base.
 Everything in the table and the verdicts below is release 1.0's.
 
-- The engineering revision `lra` is **signed off**: SIGNOFF PASS, and the release bars pass.
-- The production revision `lra_eco` is **not signed off**: it misses only its 1.0 ns transition limit (393
-  pins at ss, worst 1.34 ns). Setup, hold at 60 ps, routing, LVS, DRC, antennas, IR and its frozen clock tree,
-  macros and registers pass.
+- Release 1.0's engineering revision `lra` is **signed off**: SIGNOFF PASS at ca6e553, and the release bars
+  pass. Main's `lra` is **not signed off**: its build at db71418 fails the port-register skew, and its own
+  clock check the insertion delay.
+- The production revision `lra_eco` is **not signed off**: in release 1.0 it misses only its 1.0 ns transition
+  limit (393 pins at ss, worst 1.34 ns), and setup, hold at 60 ps, routing, LVS, DRC, antennas, IR and its
+  frozen clock tree, macros and registers pass. On main it has not been built since the RTL and `shift`
+  changed.
 
-The flow from an empty build folder takes about 8 hours, longer than one working session on this machine, so
+In release 1.0 the flow from an empty build folder took about 8 hours, longer than one working session, so
 the build ran as three commands in that one folder: `make flow-handoff` built `lra` from synthesis to its
 hand-off views (commits e191b1b and d7b206a, whose `lra` stages are the same; record "The flow from an empty
 build folder"), a `make signoff SIGNOFF_ARGS=--record` at 205b3e1 built `lra_eco`'s ECO, its route of every signal net and
 its mend and setup rounds and was stopped as its fill stage began, and the release run at ca6e553 ran the
 rest: the mend repairs again (their script changed; same change files, so no route ran again), the keep
 round, `lra_eco`'s fill, views and abstract, both sign-offs and the project's own checks. No stage came from
-another build, and the databases equal the earlier runs' byte for byte. The RTL is frozen at commit 1ccf84e.
+another build, and the databases equal the earlier runs' byte for byte. Release 1.0's RTL is that of commit 1ccf84e.
 
 The block ships in two revisions from one routed database: `lra` at the base limits, and `lra_eco`, which a
 script (`eco/lra_eco.tcl`, with the mend, setup and keep rounds after its route) makes from `lra`'s final
@@ -125,16 +116,19 @@ and at the measured input slews is extrapolated.
 
 Open items:
 
-- Release 1.1 has not been built: main's `lra` was built at 99d60a8 in a folder that began empty, but from the
-  stages that each commit changed rather than as one command, and its `lra_eco` went no further than its third
-  mend round's repair (above). No `make signoff` has run from an empty build folder as one command; the base's
-  route and mend rounds alone take about 2.4 hours after the post-route repair, and the ECO's route and first
-  mend round about 1.8 hours more. That build's `lra` stages and its ECO's route ran with `flow/held_route.py`
-  as of 53b108a and its mend rounds with 197757e's, whose legalization after an antenna repair the base's
-  routes have not run with.
-- `lra_eco` is not signed off: it misses transition at ss (393 pins between 1.0 and 1.34 ns; figures in the
-  table and in `signoff/pending`).
-- The release run is not one command from empty: the flow takes about 8 hours from an empty build folder, so
+- Main's clock tree misses the port-register skew: at ss the 684 port registers lie up to 0.705 ns from the
+  mean clock arrival (limit 0.5 ns; 55 over), with the west link input registers early and the east output
+  registers late, and the latest register's insertion is 3.53 ns (own check, limit 3.5 ns). Sizing the trunk
+  for the port registers instead of the latest arrival brought them to 0.403 ns on the detailed route's wires,
+  but at a latest arrival of 4.39 ns, so the spread lies in the tree's leaves (record "Timing scan_en in
+  shift"). The flow's tree does not balance the port registers apart from the others.
+- Main's `lra` has been built again from the post-route repair's route with the orientation fix of 6159b3f; its
+  sign-off has not been read in full. Main's `lra_eco` has not been built, and no `make signoff` has run on main
+  as one command. On main the flow from an empty build folder to `lra`'s hand-off views took 2 h 31 min of
+  stages; the ECO's route and its mend rounds took about 2 hours more on the earlier base.
+- `lra_eco` is not signed off: in release 1.0 it misses transition at ss (393 pins between 1.0 and 1.34 ns;
+  figures in the table and in `signoff/pending`).
+- The release run is not one command from empty: the flow took about 8 hours from an empty build folder, so
   the build ran as three commands in one folder that began empty (above and record "Release 1.0"). The
   release bars were applied to `lra` only.
 - Release 1.0's parasitics and GDS carry the date of their writing, and its stage stamps hash the parasitics,
@@ -241,11 +235,11 @@ check and its self-test, and runs `signoff run signoff/lra.toml --early` on the 
 
 | Command | What it does |
 |---|---|
-| `make bench` | builds the bench with Verilator and runs its twelve runs |
+| `make bench` | builds the bench with Verilator and runs its twelve runs, which play fourteen cases |
 | `make bench-eb-depth` | the same with `EB_DEPTH` at 8 and at 24 |
 | `make model` | model-checks the slot-ownership protocol with rumur (outside CI, under 2 minutes) |
 | `make flow` | synthesis through detailed placement, with the layout picture |
-| `make flow-routed` | the flow on to scan chains, clock tree, global and detailed routing, extraction, post-route repair and its route, two mend rounds on the extracted route, fill and GDS (`FINAL_FROM=mend` leaves out the second mend round, `FINAL_FROM=eco` both) |
+| `make flow-routed` | the flow on to scan chains, clock tree, global and detailed routing, extraction, post-route repair and its route, eight mend rounds on the extracted route, fill and GDS (`FINAL_FROM=mend_sixth`, for example, fills the sixth round's database) |
 | `make flow-eco-gds` | the production revision `lra_eco` from `lra`'s final database, with its two mend rounds, the setup round and the keep round, to GDS (`ECO_FINAL_FROM=setup` leaves the keep round out, `mend_again` both) |
 | `make flow-handoff`, `make flow-handoff-eco` | each revision's hand-off views in `build/flow/lra/handoff/REVISION`, with the abstract check |
 | `make signoff` | rebuilds both revisions to GDS and their hand-off views, signs both off whole, and runs the project's own checks on both, side by side (`SIGNOFF_ARGS=--record` to record the run; logs in `build/signoff`) |
