@@ -44,14 +44,15 @@ Everything in the table and the verdicts below is release 1.0's.
   frozen clock tree, macros and registers pass. On main it has not been built since the RTL and `shift`
   changed.
 
-In release 1.0 the flow from an empty build folder took about 8 hours, longer than one working session, so
-the build ran as three commands in that one folder: `make flow-handoff` built `lra` from synthesis to its
-hand-off views (commits e191b1b and d7b206a, whose `lra` stages are the same; record "The flow from an empty
-build folder"), a `make signoff SIGNOFF_ARGS=--record` at 205b3e1 built `lra_eco`'s ECO, its route of every signal net and
-its mend and setup rounds and was stopped as its fill stage began, and the release run at ca6e553 ran the
-rest: the mend repairs again (their script changed; same change files, so no route ran again), the keep
+In release 1.0 the flow from an empty build folder took about 8 hours, longer than one working session, so the
+build ran as three commands in that one folder: `make flow-handoff` built `lra` from synthesis to its hand-off
+views (commits e191b1b and d7b206a, whose `lra` stages are the same; record "The flow from an empty build
+folder"), a `make signoff SIGNOFF_ARGS=--record` at 205b3e1 built `lra_eco`'s ECO, its route of every signal
+net and its mend and setup rounds and was stopped as its fill stage began, and the release run at ca6e553 ran
+the rest: the mend repairs again (their script changed; same change files, so no route ran again), the keep
 round, `lra_eco`'s fill, views and abstract, both sign-offs and the project's own checks. No stage came from
-another build, and the databases equal the earlier runs' byte for byte. Release 1.0's RTL is that of commit 1ccf84e.
+another build, and the databases equal the earlier runs' byte for byte. Release 1.0's RTL is that of commit
+1ccf84e.
 
 The block ships in two revisions from one routed database: `lra` at the base limits, and `lra_eco`, which a
 script (`eco/lra_eco.tcl`, with the mend, setup and keep rounds after its route) makes from `lra`'s final
