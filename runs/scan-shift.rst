@@ -108,7 +108,10 @@ for the lowest latest arrival (3.858 ns on those wires), which left them within 
 trunk for the port registers instead brought them to 0.403 ns, but at a latest arrival of 4.39 ns, and within
 0.1 ns of the lowest latest arrival to 0.583 ns. The spread between the port registers is therefore in the
 tree's leaves, not its trunk, and sizing the trunk cannot meet both the port skew and the insertion limit.
-That is open, and so is the insertion of 3.53 ns.
+On the detailed route the latest port registers, 0.73 to 0.78 ns after the mean, are about 100 output
+registers in clusters 140, 147 and 148, whose cluster roots all hang on one trunk tap,
+``clk_trunk_tap_23`` (a ``clkbuf_16`` with 9 cluster roots). The earliest, 0.583 ns before the mean, is one
+link input register behind a clock gate. That is open, and so is the insertion of 3.53 ns.
 
 Not run
 -------
