@@ -113,9 +113,41 @@ registers in clusters 140, 147 and 148, whose cluster roots all hang on one trun
 ``clk_trunk_tap_23`` (a ``clkbuf_16`` with 9 cluster roots). The earliest, 0.583 ns before the mean, is one
 link input register behind a clock gate. That is open, and so is the insertion of 3.53 ns.
 
+The build with the orientation fix
+----------------------------------
+
+At 6159b3f the same folder ran again from the post-route repair's route (3,401 s, with other work on the
+machine). The clock gate stayed MX, and the route again left 26 markers. The mend rounds took another course:
+
+==============================  ==========  =========  ===========  =======
+Route                           Setup (ns)  Hold (ns)  Slew pins    Markers
+==============================  ==========  =========  ===========  =======
+post-route repair               +0.208      -0.128     71           26
+mend round 1                    +0.223      +0.031     7            94
+mend round 2                    +0.223      +0.058     7            42
+mend rounds 3 to 5              +0.222      +0.058     7            17, 15, 15
+mend round 6                    +0.222      +0.058     7            54
+mend round 7                    +0.219      +0.055     0            17
+mend round 8                    +0.220      +0.055     0            11
+==============================  ==========  =========  ===========  =======
+
+All 11 markers after the eighth round are metal spacing between a routed wire and bank 3's macro on its east
+edge (x = 876.3 um), 9 of them on one net (``net12898``) that runs along that edge on met1 and met2, the rest on
+the sixth round's new buffer net. The first build's last markers stood at the same edge, and the fifth round's
+15 markers here were all on one net along it. The routes around held wires do not clear it, so the final
+database of this build is not clean, and the next change belongs in the floorplan or the route's blockages at
+the macro edges, not in more rounds. The sign-off's grid check, run with ``--only grid`` on the sixth round's
+database, passed 7 of 7.
+
+``signoff run signoff/lra.toml -D flow=build/flow -j 6`` with its own ``--out``, in the project folder at
+3afce2b, whose stages are those of 6159b3f, without ``--record``: grid, IR, LVS (10 of 10), antennas,
+electrical, slack, corners, constraints, bench, coverage, mutants and the gate-level runs passed. Routing
+failed on 8 metal-spacing items (4 on met1 and 4 on met2), all against bank 3's macro at x = 875.8 um, and
+clocks stood open on its pending row (``0.70254 ns (at most 0.5)``, 81 of 684 port registers over). DRC had not finished after 38 minutes and the run was stopped, so it has no verdict; the project's own
+checks were not run on this build.
+
 Not run
 -------
 
-``lra`` was built again from the post-route repair's route with the orientation fix, but its sign-off has not
-been read in full (see the run table). ``lra_eco`` was not built on this base: its ECO repair ran once and its
-route was stopped, because the base changed.
+``lra_eco`` was not built on this base: its ECO repair ran once and its route was stopped, because the base
+changed. No ``make signoff`` ran as one command, and the release bars were not applied.

@@ -31,14 +31,16 @@ paths in `shift` +22.054 ns of setup at ss and +0.438 ns of hold at ff. Its sign
 signoff/lra.toml --record`, figures not kept) gave `SIGNOFF FAIL lra (not signed off): 23 passed; failed:
 grid, routing, ir, drc, lvs, clocks`. Setup, hold, constraints, power (235.0 mW), bench, coverage, mutants and
 the gate-level runs passed. The grid, routing, IR, LVS and DRC failures all come from one clock gate that the
-held route put back in its place but not its orientation, which 6159b3f mends. The clock failure is the port
-registers' skew at ss, 0.705 ns against 0.5 ns (55 of 684 registers over), and the project's own clock check
-reads an insertion of 3.53 ns at ss against 3.5 ns. Both are open. `lra_eco` has not been built on this base.
-Everything in the table and the verdicts below is release 1.0's.
+held route put back in its place but not its orientation, which 6159b3f mends. Built again from the post-route
+repair's route with that fix, it passes grid, IR and LVS, but its mend rounds leave 11 router markers along
+bank 3's east edge, so routing fails. The clock failure is the port registers' skew at ss, 0.705 ns against
+0.5 ns (55 of 684 registers over), and the project's own clock check reads an insertion of 3.53 ns at ss
+against 3.5 ns. Both are open. `lra_eco` has not been built on this base. Everything in the table and the
+verdicts below is release 1.0's.
 
 - Release 1.0's engineering revision `lra` is **signed off**: SIGNOFF PASS at ca6e553, and the release bars
-  pass. Main's `lra` is **not signed off**: its build at db71418 fails the port-register skew, and its own
-  clock check the insertion delay.
+  pass. Main's `lra` is **not signed off**: it misses the port-register skew and, by its own clock check, the
+  insertion delay, and its build with the orientation fix misses routing at bank 3's east edge.
 - The production revision `lra_eco` is **not signed off**: in release 1.0 it misses only its 1.0 ns transition
   limit (393 pins at ss, worst 1.34 ns), and setup, hold at 60 ps, routing, LVS, DRC, antennas, IR and its
   frozen clock tree, macros and registers pass. On main it has not been built since the RTL and `shift`
@@ -123,10 +125,15 @@ Open items:
   for the port registers instead of the latest arrival brought them to 0.403 ns on the detailed route's wires,
   but at a latest arrival of 4.39 ns, so the spread lies in the tree's leaves (record "Timing scan_en in
   shift"). The flow's tree does not balance the port registers apart from the others.
-- Main's `lra` has been built again from the post-route repair's route with the orientation fix of 6159b3f; its
-  sign-off has not been read in full. Main's `lra_eco` has not been built, and no `make signoff` has run on main
-  as one command. On main the flow from an empty build folder to `lra`'s hand-off views took 2 h 31 min of
-  stages; the ECO's route and its mend rounds took about 2 hours more on the earlier base.
+- Main's `lra` has been built again from the post-route repair's route with the orientation fix of 6159b3f.
+  Its eight mend rounds left 11 markers, all metal spacing between routed wires and bank 3's macro along its
+  east edge, where the first build's last markers also stood (record "Timing scan_en in shift"); more rounds
+  of the held route do not clear that edge. Its sign-off at 3afce2b passes grid, IR, LVS and antennas, fails
+  routing on 8 of those spacing items, and leaves the port-register skew open (0.703 ns, 81 of 684 over). Its
+  DRC was stopped unfinished, and the own checks were not run on it. Main's `lra_eco` has not been built, and
+  no `make signoff` has run on main as one command. On main the flow from an empty build folder to `lra`'s
+  hand-off views took 2 h 31 min of stages; the ECO's route and its mend rounds took about 2 hours more on the
+  earlier base.
 - `lra_eco` is not signed off: in release 1.0 it misses transition at ss (393 pins between 1.0 and 1.34 ns;
   figures in the table and in `signoff/pending`).
 - The release run is not one command from empty: the flow took about 8 hours from an empty build folder, so
