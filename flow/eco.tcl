@@ -119,9 +119,9 @@ set spread_bound [expr {$spread + 0.1}]
 puts [format "eco: trunk of %d inverters and %d branch heads over %d port registers, latest arrival %.3f ns, spread %.3f ns, port registers within %.3f ns of the mean at ss" \
     [llength $trunk] [dict size $heads] [dict size $port_registers] $latest $spread $off]
 foreach item $sized {
-    lassign $item name masters
+    lassign $item name candidates
     set best [get_property [get_cells $name] ref_name]
-    foreach master $masters {
+    foreach master $candidates {
         replace_cell [get_cells $name] sky130_fd_sc_hd__$master
         set trial [slow_arrivals]
         if {[better_arrivals $trial $arrivals]} {
