@@ -176,8 +176,10 @@ $(eval $(call mend_stages,flow-mend-sixth,flow-mend-fifth,mend_sixth,mend_fifth,
 $(eval $(call mend_stages,flow-mend-seventh,flow-mend-sixth,mend_seventh,mend_sixth,mend_seventh,,$(BASE_MEND_ENV) MEND_WIRE_SLEW=1))
 $(eval $(call mend_stages,flow-mend-eighth,flow-mend-seventh,mend_eighth,mend_seventh,mend_eighth,,$(BASE_MEND_ENV) MEND_WIRE_SLEW=1))
 
-# Fill the repaired route
-FINAL_FROM ?= mend_eighth
+# Fill the repaired route. The seventh round is the last one: on the build of record "Port registers on the
+# trunk" it left one marker and the eighth round found no net to route, and its router stops on an empty
+# route (DRT-0626). The eighth round stays for a base whose seventh round leaves marked nets.
+FINAL_FROM ?= mend_seventh
 flow-final: flow-$(subst _,-,$(FINAL_FROM))
 	@$(STAGE) final flow/final.tcl $(COMMON) $(KIT) $(FLOW_OUT)/$(FINAL_FROM).odb -- \
 		env FINAL_FROM=$(FINAL_FROM) FINAL_TO=final $(OPENROAD) flow/final.tcl
