@@ -53,6 +53,8 @@ all-route 6 mend    197757e    ECO mend 1    +0.034              0          -0.0
 all-route 6 mend 2  a2fe0ae    ECO mend 2    -0.138              -0.138     +0.024             0           8           649,254
 shift route         95825f5    repair route  +0.209              0          -0.127             0           26          not read
 shift lra           db71418    GDS           +0.224              0          +0.054             0           16          639,736
+trunk route         01d698b    repair route  -0.117              0          +0.018             0           19          638,281
+trunk lra           88530af    GDS           +0.087              0          +0.051             0           0           638,435
 ==================  =========  ============  ==================  =========  =================  ==========  ==========  ===============
 
 Placement timing uses ideal clocks, and placement is detailed placement. Overflow is the three-round
@@ -126,3 +128,9 @@ of every net, with the first mend round's reading of its extraction and the rout
 shift lra row is the sign-off's figures of the final database after eight mend rounds (``signoff run
 signoff/lra.toml --record`` at db71418, which failed); its DRC figure is the sign-off's DRC count, all 16 at
 one clock gate that the held route had put back with the wrong orientation.
+The trunk rows are the same folder built again from the global route stage after the trunk's layers, its
+sizing and the macros' met1 and met2 obstructions changed (record "Port registers on the trunk"). The trunk
+route row is the post-route repair's route of every net (repair at 8ad49af), with the first mend round's
+reading of its extraction and the route's own marker count; the trunk lra row is the sign-off's figures of the
+final database after seven mend rounds (``signoff run signoff/lra.toml --record`` at 88530af, which passed); its DRC figure is the sign-off's
+DRC count.

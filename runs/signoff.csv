@@ -1,18 +1,18 @@
 name,figure,value
 lra,bench_cycles_per_event,8
 lra,bench_release_latency_cycles,5
-lra,cell_area_um2,637737
+lra,cell_area_um2,638435
 lra,core_area_um2,7.38892e+06
 lra,die_area_um2,7.53173e+06
 lra,excepted_endpoints,0
-lra,exceptions,2
-lra,hold_slack_ns,0.057444
+lra,exceptions,1
+lra,hold_slack_ns,0.050735
 lra,period_ns,12.475
-lra,power_mw,234.514
-lra,setup_slack_ns,0.054233
-lra,synth_cells,42905
-lra,timed_endpoints,40452
-lra,wire_length_um,5.36702e+06
+lra,power_mw,234.794
+lra,setup_slack_ns,0.087057
+lra,synth_cells,42877
+lra,timed_endpoints,50189
+lra,wire_length_um,5.31375e+06
 lra_eco,bench_cycles_per_event,8
 lra_eco,bench_release_latency_cycles,5
 lra_eco,cell_area_um2,637902

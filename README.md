@@ -15,32 +15,38 @@ Main has changed since then in the flow, the bank assertion, the bench and the `
 placement stage holds every port register and every SRAM read register in front of its pin during global
 placement and thins out the box east of the middle macro row and the middle row's gaps (record "Registers at
 their pins"). The post-route repair and the base's mend rounds repair slew toward 0.95 ns, and the post-route
-repair sizes the clock trunk by timing. The routes after the post-route repair and after the production ECO
-route every net again but the clock tree's nets between buffers and into clock gates, which keep their wires;
-the eight mend rounds after the base's route also mend hold and size the worst setup path on the extracted
-wires, and the last three size or buffer the drivers still over their slew limit there (records "Routing every
-net after the repair" and "Timing scan_en in shift"). The bank assertion checks the bank's rule wherever a
-release reads, and `shift` times `scan_en` against its 20 ns input budget, which neither mode did in release
-1.0. Main's RTL differs from release 1.0's only in that assertion; an equivalence run proves the logic the
-same, but synthesis maps it to 42,877 cells against 42,905, so main's layout is a new one.
+repair sizes the clock trunk by timing. The global route stage keeps the clock trunk and taps on met3 and met4
+and met1 and met2 off the macros' edges, and the post-route repair sizes the trunk for the port registers'
+skew first and the latest arrival next (record "Port registers on the trunk"). The routes after the post-route
+repair and after the production ECO route every net again but the clock tree's nets between buffers and into
+clock gates, which keep their wires; the eight mend rounds after the base's route also mend hold and size the
+worst setup path on the extracted wires, and the last three size or buffer the drivers still over their slew
+limit there (records "Routing every net after the repair" and "Timing scan_en in shift"). The bank assertion
+checks the bank's rule wherever a release reads, and `shift` times `scan_en` against its 20 ns input budget,
+which neither mode did in release 1.0. Main's RTL differs from release 1.0's only in that assertion; an
+equivalence run proves the logic the same, but synthesis maps it to 42,877 cells against 42,905, so main's
+layout is a new one.
 
-Main's `lra` was built from an empty build folder in 2 h 31 min of stages (`make flow-handoff` in the project
-folder, stages at ad9e55e to db71418; record "Timing scan_en in shift"). The flow's own timing of its final
-database reads setup +0.224 ns at ss and hold +0.054 ns at ff, no slew pin over the limit, and the `scan_en`
-paths in `shift` +22.054 ns of setup at ss and +0.438 ns of hold at ff. Its sign-off at db71418 (`signoff run
-signoff/lra.toml --record`, figures not kept) gave `SIGNOFF FAIL lra (not signed off): 23 passed; failed:
-grid, routing, ir, drc, lvs, clocks`. Setup, hold, constraints, power (235.0 mW), bench, coverage, mutants and
-the gate-level runs passed. The grid, routing, IR, LVS and DRC failures all come from one clock gate that the
-held route put back in its place but not its orientation, which 6159b3f mends. Built again from the post-route
-repair's route with that fix, it passes grid, IR and LVS, but its mend rounds leave 11 router markers along
-bank 3's east edge, so routing fails. The clock failure is the port registers' skew at ss, 0.705 ns against
-0.5 ns (55 of 684 registers over), and the project's own clock check reads an insertion of 3.53 ns at ss
-against 3.5 ns. Both are open. `lra_eco` has not been built on this base. Everything in the table and the
-verdicts below is release 1.0's.
+Main's `lra` was built from an empty build folder in 2 h 31 min of stages (`make flow-handoff`, stages at
+ad9e55e to db71418; record "Timing scan_en in shift"), and its sign-off failed on the port registers' skew at
+ss (0.705 ns against 0.5 ns) and, once a clock gate's orientation was mended, on 8 spacing items along bank
+3's east edge. In that build the trunk ran on met1 and met2 after the global route stage's incremental route
+and antenna repair, so the post-route repair sized it on wires that its route then replaced. The same folder
+was built again from the global route stage at 01d698b and 8ad49af, with the fill from the seventh mend round
+(as the flow now does; 2 h 31 min of stages from the global route on; record "Port registers on the trunk").
+The flow's timing of its final database reads setup +0.087 ns at ss and hold +0.051 ns at ff, and no slew or
+capacitance pin over its limit. Its sign-off at 88530af (`signoff run signoff/lra.toml --record`) gave
+`SIGNOFF PASS lra: 29 passed`, with the port registers within 0.435 ns of the mean at ss, routing, DRC and LVS
+clean, setup +0.087 ns at ss and hold +0.051 ns at ff (figures in `runs/signoff.csv`). The project's own
+checks pass scan shift, the four-state simulation, SRAM input slew (0.467 ns) and the hold-buffer share
+(1.05%), and fail the clock insertion: the rising edge reaches the latest register at 3.46 ns at ss, within
+3.5 ns, but the falling edge at 3.74 ns. `lra_eco` has not been built on this base. Everything in the table
+and the verdicts below is release 1.0's.
 
 - Release 1.0's engineering revision `lra` is **signed off**: SIGNOFF PASS at ca6e553, and the release bars
-  pass. Main's `lra` is **not signed off**: it misses the port-register skew and, by its own clock check, the
-  insertion delay, and its build with the orientation fix misses routing at bank 3's east edge.
+  pass. Main's `lra` is **signed off** by the command: SIGNOFF PASS at 88530af (record "Port registers on the
+  trunk"). It misses the project's own clock insertion check on the falling clock edge (3.74 ns at ss against
+  3.5 ns; the rising edge, on which the registers sample, 3.46 ns).
 - The production revision `lra_eco` is **not signed off**: in release 1.0 it misses only its 1.0 ns transition
   limit (393 pins at ss, worst 1.34 ns), and setup, hold at 60 ps, routing, LVS, DRC, antennas, IR and its
   frozen clock tree, macros and registers pass. On main it has not been built since the RTL and `shift`
@@ -119,21 +125,17 @@ and at the measured input slews is extrapolated.
 
 Open items:
 
-- Main's clock tree misses the port-register skew: at ss the 684 port registers lie up to 0.705 ns from the
-  mean clock arrival (limit 0.5 ns; 55 over), with the west link input registers early and the east output
-  registers late, and the latest register's insertion is 3.53 ns (own check, limit 3.5 ns). Sizing the trunk
-  for the port registers instead of the latest arrival brought them to 0.403 ns on the detailed route's wires,
-  but at a latest arrival of 4.39 ns, so the spread lies in the tree's leaves (record "Timing scan_en in
-  shift"). The flow's tree does not balance the port registers apart from the others.
-- Main's `lra` has been built again from the post-route repair's route with the orientation fix of 6159b3f.
-  Its eight mend rounds left 11 markers, all metal spacing between routed wires and bank 3's macro along its
-  east edge, where the first build's last markers also stood (record "Timing scan_en in shift"); more rounds
-  of the held route do not clear that edge. Its sign-off at 3afce2b passes grid, IR, LVS and antennas, fails
-  routing on 8 of those spacing items, and leaves the port-register skew open (0.703 ns, 81 of 684 over). Its
-  DRC was stopped unfinished, and the own checks were not run on it. Main's `lra_eco` has not been built, and
-  no `make signoff` has run on main as one command. On main the flow from an empty build folder to `lra`'s
-  hand-off views took 2 h 31 min of stages; the ECO's route and its mend rounds took about 2 hours more on the
-  earlier base.
+- Main's clock insertion by the project's own check: the falling clock edge reaches the latest register
+  (`g_link[0].u_lane.read_link_enabled_reg`) at 3.74 ns at ss against 3.5 ns; the rising edge, on which every
+  register samples, at 3.46 ns. The post-route repair's trunk sizing reads the registers' active edge only,
+  and took the root and eight spine inverters to `inv_12`, `inv_16` and `bufinv_16`, whose falling output is
+  slower than that of the `clkinv_16` they replaced; release 1.0 passed at 3.24 ns. Open (record "Port
+  registers on the trunk").
+- Main's `lra_eco` has not been built on the new base, and no `make signoff` has run on main as one command.
+  On main the flow from an empty build folder to `lra`'s hand-off views takes about 2 h 30 min of stages; the
+  ECO's route and its mend rounds took about 2 hours more on an earlier base.
+- The eighth mend round stops when the seventh leaves no marked net (its router has no net to route), so the
+  flow fills the seventh round's database; a base that needs the eighth round must set `FINAL_FROM`.
 - `lra_eco` is not signed off: in release 1.0 it misses transition at ss (393 pins between 1.0 and 1.34 ns;
   figures in the table and in `signoff/pending`).
 - The release run is not one command from empty: the flow took about 8 hours from an empty build folder, so
