@@ -363,6 +363,19 @@ handoff = for file in $(call handoff_views,$(1)) $(call rev_resolved,$(1)) $(REV
 	sh flow/check_sdc.sh $(HANDOFF)/$(1)/*.sdc && \
 	ls $(HANDOFF)/$(1) | sed 's|^|flow: hand-off $(1)/|'
 
+# Read the latest clock arrival of each edge at ss and its clock path, on the final database with the views'
+# parasitics by default, or on another with CLOCK_EDGES_DB, e.g. CLOCK_EDGES_DB=$(FLOW_OUT)/cts.odb
+# CLOCK_EDGES_SPEF= for the placement estimate
+CLOCK_EDGES_DB ?= $(FLOW_OUT)/final.odb
+CLOCK_EDGES_SPEF ?= $(FLOW_OUT)/views/lra
+.PHONY: flow-clock-edges
+flow-clock-edges:
+	@mkdir -p $(FLOW_OUT)/reports
+	@env READING_DB=$(CLOCK_EDGES_DB) $(if $(CLOCK_EDGES_SPEF),READING_SPEF_SLOW=$(CLOCK_EDGES_SPEF)_ss.spef \
+		READING_SPEF_FAST=$(CLOCK_EDGES_SPEF)_ff.spef) $(OPENROAD) scripts/reading/clock_edges.tcl \
+		> $(FLOW_OUT)/reports/clock_edges.log 2>&1; status=$$?; \
+		grep -E '^(clock_edges|READING|  )' $(FLOW_OUT)/reports/clock_edges.log; exit $$status
+
 # Hold a revision's handed-off abstract to its GDS and DEF, e.g. make check-abstract REVISION=lra_eco
 REVISION ?= lra
 abstract_check = $(PYTHON_EXE) scripts/check_abstract.py --revision $(1) --lef $(HANDOFF)/$(1)/$(1).lef \
