@@ -55,6 +55,10 @@ shift route         95825f5    repair route  +0.209              0          -0.1
 shift lra           db71418    GDS           +0.224              0          +0.054             0           16          639,736
 trunk route         01d698b    repair route  -0.117              0          +0.018             0           19          638,281
 trunk lra           88530af    GDS           +0.087              0          +0.051             0           0           638,435
+trunk eco           d5b98e5    ECO route     +0.280              0          +0.045             0           7           not read
+trunk eco mend      d5b98e5    ECO mend 1    +0.112              0          +0.047             0           9           not read
+trunk eco mend 2    d5b98e5    ECO mend 2    +0.188              0          +0.048             0           10          not read
+trunk eco mend 3    d5b98e5    ECO mend 3    not read            not read   not read           0           569         not read
 ==================  =========  ============  ==================  =========  =================  ==========  ==========  ===============
 
 Placement timing uses ideal clocks, and placement is detailed placement. Overflow is the three-round
@@ -134,3 +138,9 @@ route row is the post-route repair's route of every net (repair at 8ad49af), wit
 reading of its extraction and the route's own marker count; the trunk lra row is the sign-off's figures of the
 final database after seven mend rounds (``signoff run signoff/lra.toml --record`` at 88530af, which passed); its DRC figure is the sign-off's
 DRC count.
+The trunk eco rows are ``lra_eco`` built on the trunk lra row's database (record "Production revision on
+main"): the ECO's route of every net and its first two mend rounds, which route every net again, with the next
+round's reading of each route's extraction before its repair (hold at 60 ps of uncertainty) and the route's
+own marker count after its antenna round; the third mend round's route of its changed and marked nets around
+the held wires. None was filled or signed off. Record "Clock edges at the trunk" holds trials of the
+post-route repair and the clock tree stage that are not in the table.

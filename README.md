@@ -40,8 +40,11 @@ capacitance pin over its limit. Its sign-off at 88530af (`signoff run signoff/lr
 clean, setup +0.087 ns at ss and hold +0.051 ns at ff (figures in `runs/signoff.csv`). The project's own
 checks pass scan shift, the four-state simulation, SRAM input slew (0.467 ns) and the hold-buffer share
 (1.05%), and fail the clock insertion: the rising edge reaches the latest register at 3.46 ns at ss, within
-3.5 ns, but the falling edge at 3.74 ns. `lra_eco` has not been built on this base. Everything in the table
-and the verdicts below is release 1.0's.
+3.5 ns, but the falling edge at 3.74 ns (record "Clock edges at the trunk" reads why). `lra_eco` was then
+built on this base as far as its third mend round (record "Production revision on main"), with 350 slew pins
+over its 1.0 ns at ss after the second round, 13 of them on the clock trunk that its ECO holds, and 569
+markers after the third round's route; it has not been filled or signed off. The verdicts below are release
+1.0's, and the table gives release 1.0's revisions and main's `lra`.
 
 - Release 1.0's engineering revision `lra` is **signed off**: SIGNOFF PASS at ca6e553, and the release bars
   pass. Main's `lra` is **signed off** by the command: SIGNOFF PASS at 88530af (record "Port registers on the
@@ -49,8 +52,8 @@ and the verdicts below is release 1.0's.
   3.5 ns; the rising edge, on which the registers sample, 3.46 ns).
 - The production revision `lra_eco` is **not signed off**: in release 1.0 it misses only its 1.0 ns transition
   limit (393 pins at ss, worst 1.34 ns), and setup, hold at 60 ps, routing, LVS, DRC, antennas, IR and its
-  frozen clock tree, macros and registers pass. On main it has not been built since the RTL and `shift`
-  changed.
+  frozen clock tree, macros and registers pass. On main it has been built through three of its five mend
+  rounds and not signed off (record "Production revision on main").
 
 In release 1.0 the flow from an empty build folder took about 8 hours, longer than one working session, so the
 build ran as three commands in that one folder: `make flow-handoff` built `lra` from synthesis to its hand-off
@@ -92,36 +95,38 @@ diodes and fill left out):
 receivers in red, writers in light red, lanes and position map in blue, framer and monitor in green,
 scoreboard in purple, release in orange, other logic and the clock tree in grey, SRAM macros in light grey.
 
-| Target | Specification | `lra`, release run at ca6e553 | `lra_eco`, release run at ca6e553 |
-|---|---|---|---|
-| Events | one every 8 cycles | 8.000 cycles an event | 8.000 cycles an event |
-| Release to first beat | at most 6 cycles | 5 cycles | 5 cycles |
-| Bench runs | all pass | 15 of 15; gate-level 24 of 24 | 15 of 15; gate-level 24 of 24 |
-| Coverage, mutants | 90% of lines and branches; mutants caught | 99.6%, 99.5%; 100% | same RTL and bench |
-| Cells | about 36,000 (corrected to about 43,000) | 42,905 synthesized; 63,441 placed | 64,580 placed |
-| Outline | 1.4:1, 7.456 to 7.607 mm2 (goal) | 3,243.08 by 2,322.40 um, 7.532 mm2 (goal passes) | same outline |
-| Global-route overflow | none | 0 | (base route) |
-| Detailed routing | clean | clean (passes) | clean (passes) |
-| DRC | clean | clean (passes); SRAMs as black boxes | clean (passes); SRAMs as black boxes |
-| LVS | clean | clean (passes) | clean (passes) |
-| Antennas | none over the ratio | none (passes) | none (passes) |
-| Setup at ss, tt, ff | not negative | +0.090, +2.550, +3.555 ns (passes) | +0.130, +2.601, +3.584 ns (passes) |
-| Hold at ss, tt, ff | not negative (`lra_eco` at 60 ps of uncertainty) | +0.220, +0.098, +0.042 ns (passes) | +0.156, +0.043, +0.032 ns (passes) |
-| Max transition and capacitance | 1.5 ns (`lra_eco` 1.0 ns) | none over (passes) | 393 slew pins at ss (worst 1.34 ns); capacitance passes |
-| Clock insertion at ss (own check) | at most 3.5 ns | 3.24 ns; 1.17 ns at ff | 3.32 ns; 1.18 ns at ff |
-| Port registers and clock-pin slew | within the sign-off's limits | pass (port registers 348 ps from the mean at ss) | pass (361 ps) |
-| Static IR drop | 3% a rail | 0.64% (11.5 mV) | 0.64% (11.5 mV) |
-| Power on the workload | estimate | 239.9 mW | 240.3 mW |
-| Hold buffers (own check) | under 8% of cell area | 0.68% (428 cells) | 0.79% (501 cells) |
-| SRAM input slew at ss (own check) | at most 0.5 ns | 0.456 ns (passes) | 0.485 ns (passes) |
-| Scan shift, four-state (own checks) | every chain, no unknown output | pass, pass | pass, pass |
-| ECO changes (own check) | at most 3% | | 1,470 of 63,451 (2.32%): 218 cells and 921 diodes added, 331 resized |
-| Clock tree, macros, registers unmoved | ECO keeps them | | 0 changes among 11,307 instances and 1,251 clock nets (own check and sign-off's frozen check pass) |
+| Target | Specification | `lra`, release run at ca6e553 | `lra_eco`, release run at ca6e553 | main's `lra`, sign-off at 88530af |
+|---|---|---|---|---|
+| Events | one every 8 cycles | 8.000 cycles an event | 8.000 cycles an event | 8.000 cycles an event |
+| Release to first beat | at most 6 cycles | 5 cycles | 5 cycles | 5 cycles |
+| Bench runs | all pass | 15 of 15; gate-level 24 of 24 | 15 of 15; gate-level 24 of 24 | 15 of 15; gate-level 24 of 24 |
+| Coverage, mutants | 90% of lines and branches; mutants caught | 99.6%, 99.5%; 100% | same RTL and bench | 99.6%, 99.5%; 100% |
+| Cells | about 36,000 (corrected to about 43,000) | 42,905 synthesized; 63,441 placed | 64,580 placed | 42,877 synthesized; 64,368 placed |
+| Outline | 1.4:1, 7.456 to 7.607 mm2 (goal) | 3,243.08 by 2,322.40 um, 7.532 mm2 (goal passes) | same outline | same outline |
+| Global-route overflow | none | 0 | (base route) | 0 |
+| Detailed routing | clean | clean (passes) | clean (passes) | clean (passes) |
+| DRC | clean | clean (passes); SRAMs as black boxes | clean (passes); SRAMs as black boxes | clean (passes); SRAMs as black boxes |
+| LVS | clean | clean (passes) | clean (passes) | clean (passes) |
+| Antennas | none over the ratio | none (passes) | none (passes) | none (passes) |
+| Setup at ss, tt, ff | not negative | +0.090, +2.550, +3.555 ns (passes) | +0.130, +2.601, +3.584 ns (passes) | +0.087, +4.600, +4.956 ns (passes) |
+| Hold at ss, tt, ff | not negative (`lra_eco` at 60 ps of uncertainty) | +0.220, +0.098, +0.042 ns (passes) | +0.156, +0.043, +0.032 ns (passes) | +0.209, +0.064, +0.051 ns (passes) |
+| Max transition and capacitance | 1.5 ns (`lra_eco` 1.0 ns) | none over (passes) | 393 slew pins at ss (worst 1.34 ns); capacitance passes | none over (passes) |
+| Clock insertion at ss (own check) | at most 3.5 ns | 3.24 ns; 1.17 ns at ff | 3.32 ns; 1.18 ns at ff | rising edge 3.46 ns, falling edge 3.74 ns (fails); 1.28 and 1.44 ns at ff |
+| Port registers and clock-pin slew | within the sign-off's limits | pass (port registers 348 ps from the mean at ss) | pass (361 ps) | pass (port registers 435 ps from the mean at ss; clock-pin slew 129 ps) |
+| Static IR drop | 3% a rail | 0.64% (11.5 mV) | 0.64% (11.5 mV) | 0.59% (10.5 mV) |
+| Power on the workload | estimate | 239.9 mW | 240.3 mW | 234.8 mW |
+| Hold buffers (own check) | under 8% of cell area | 0.68% (428 cells) | 0.79% (501 cells) | 1.05% (675 cells) |
+| SRAM input slew at ss (own check) | at most 0.5 ns | 0.456 ns (passes) | 0.485 ns (passes) | 0.467 ns (passes) |
+| Scan shift, four-state (own checks) | every chain, no unknown output | pass, pass | pass, pass | pass, pass |
+| ECO changes (own check) | at most 3% | | 1,470 of 63,451 (2.32%): 218 cells and 921 diodes added, 331 resized | |
+| Clock tree, macros, registers unmoved | ECO keeps them | | 0 changes among 11,307 instances and 1,251 clock nets (own check and sign-off's frozen check pass) | |
 
-Every figure in the table is the release run's, at commit ca6e553; `lra`'s equal the mend run's (29fc4f7) and
-`lra_eco`'s the setup run's (6f0bef0) but for the transition row, the clock insertion at ff and the ECO's count.
-The SRAM view has one typical corner, and its input-slew tables stop at 0.04 ns, so SRAM timing at every corner
-and at the measured input slews is extrapolated.
+The first two columns' figures are the release run's, at commit ca6e553; `lra`'s equal the mend run's
+(29fc4f7) and `lra_eco`'s the setup run's (6f0bef0) but for the transition row, the clock insertion at ff and
+the ECO's count. Main's column is the sign-off of main's `lra` at 88530af and the project's own checks on the
+same build (record "Port registers on the trunk"). Main's `lra_eco` has no column, since it has not been built
+to its end (above). The SRAM view has one typical corner, and its input-slew tables stop at 0.04 ns, so SRAM
+timing at every corner and at the measured input slews is extrapolated.
 
 Open items:
 
@@ -129,11 +134,18 @@ Open items:
   (`g_link[0].u_lane.read_link_enabled_reg`) at 3.74 ns at ss against 3.5 ns; the rising edge, on which every
   register samples, at 3.46 ns. The post-route repair's trunk sizing reads the registers' active edge only,
   and took the root and eight spine inverters to `inv_12`, `inv_16` and `bufinv_16`, whose falling output is
-  slower than that of the `clkinv_16` they replaced; release 1.0 passed at 3.24 ns. Open (record "Port
-  registers on the trunk").
-- Main's `lra_eco` has not been built on the new base, and no `make signoff` has run on main as one command.
-  On main the flow from an empty build folder to `lra`'s hand-off views takes about 2 h 30 min of stages; the
-  ECO's route and its mend rounds took about 2 hours more on an earlier base.
+  slower than that of the `clkinv_16` they replaced; release 1.0 passed at 3.24 ns. The root's `inv_12` takes
+  0.72 ns on the falling edge against 0.29 ns on the rising one. Sizing for both edges in the post-route
+  repair reached 3.456 ns before its route, which added about 0.2 ns on the last build, and five clock tree
+  trials left both edges over 3.3 ns at the tree stage (record "Clock edges at the trunk"; trial patches in
+  `runs/trials`). A fix needs a new plan of the gated branches below the spine, built from the clock tree
+  stage on. Open.
+- Main's `lra_eco` is built through its third mend round and not signed off (record "Production revision on
+  main"). Its ECO, its route of every net and two mend rounds that route every net again took 2 h 35 min and
+  left 350 slew pins over 1.0 ns at ss; 13 of them are the trunk root's output and the spine inverters' inputs
+  (1.13 to 1.21 ns) behind the base's `inv_12` root, which the ECO holds. The third round's route of its
+  changed nets around the held wires ended at 569 markers. No `make signoff` has run on main as one command.
+  On main the flow from an empty build folder to `lra`'s hand-off views takes about 2 h 30 min of stages.
 - The eighth mend round stops when the seventh leaves no marked net (its router has no net to route), so the
   flow fills the seventh round's database; a base that needs the eighth round must set `FINAL_FROM`.
 - `lra_eco` is not signed off: in release 1.0 it misses transition at ss (393 pins between 1.0 and 1.34 ns;
@@ -249,8 +261,9 @@ check and its self-test, and runs `signoff run signoff/lra.toml --early` on the 
 | `make bench-eb-depth` | the same with `EB_DEPTH` at 8 and at 24 |
 | `make model` | model-checks the slot-ownership protocol with rumur (outside CI, under 2 minutes) |
 | `make flow` | synthesis through detailed placement, with the layout picture |
-| `make flow-routed` | the flow on to scan chains, clock tree, global and detailed routing, extraction, post-route repair and its route, eight mend rounds on the extracted route, fill and GDS (`FINAL_FROM=mend_sixth`, for example, fills the sixth round's database) |
-| `make flow-eco-gds` | the production revision `lra_eco` from `lra`'s final database, with its two mend rounds, the setup round and the keep round, to GDS (`ECO_FINAL_FROM=setup` leaves the keep round out, `mend_again` both) |
+| `make flow-routed` | the flow on to scan chains, clock tree, global and detailed routing, extraction, post-route repair and its route, seven mend rounds on the extracted route, fill and GDS (`FINAL_FROM=mend_eighth` adds the eighth round, `FINAL_FROM=mend_sixth` fills the sixth round's database) |
+| `make flow-eco-gds` | the production revision `lra_eco` from `lra`'s final database, with its five mend rounds, the setup round and the keep round, to GDS (`ECO_FINAL_FROM=setup` leaves the keep round out) |
+| `make flow-clock-edges` | the latest clock arrival of each edge at ss on `lra`'s final database and the stages of its clock path (`CLOCK_EDGES_DB=...` for another database, `CLOCK_EDGES_SPEF=` for the placement estimate) |
 | `make flow-handoff`, `make flow-handoff-eco` | each revision's hand-off views in `build/flow/lra/handoff/REVISION`, with the abstract check |
 | `make signoff` | rebuilds both revisions to GDS and their hand-off views, signs both off whole, and runs the project's own checks on both, side by side (`SIGNOFF_ARGS=--record` to record the run; logs in `build/signoff`) |
 | `make own-checks` | the project's own checks: four-state and scan shift simulations, clock insertion and slew, SRAM input slew, hold buffers, floorplan, each with its self-test |
