@@ -58,7 +58,10 @@ trunk lra           88530af    GDS           +0.087              0          +0.0
 trunk eco           d5b98e5    ECO route     +0.280              0          +0.045             0           7           not read
 trunk eco mend      d5b98e5    ECO mend 1    +0.112              0          +0.047             0           9           not read
 trunk eco mend 2    d5b98e5    ECO mend 2    +0.188              0          +0.048             0           10          not read
-trunk eco mend 3    d5b98e5    ECO mend 3    not read            not read   not read           0           569         not read
+trunk eco mend 3    d5b98e5    ECO mend 3    +0.137              0          +0.050             0           569         not read
+trunk eco mend 4    d5b98e5    ECO mend 4    +0.139              0          +0.050             0           406         not read
+trunk eco mend 5    d5b98e5    ECO mend 5    +0.005              0          +0.050             0           339         not read
+trunk lra_eco       d5b98e5    ECO, GDS      +0.200              0          +0.052             0           78          not read
 ==================  =========  ============  ==================  =========  =================  ==========  ==========  ===============
 
 Placement timing uses ideal clocks, and placement is detailed placement. Overflow is the three-round
@@ -141,6 +144,9 @@ DRC count.
 The trunk eco rows are ``lra_eco`` built on the trunk lra row's database (record "Production revision on
 main"): the ECO's route of every net and its first two mend rounds, which route every net again, with the next
 round's reading of each route's extraction before its repair (hold at 60 ps of uncertainty) and the route's
-own marker count after its antenna round; the third mend round's route of its changed and marked nets around
-the held wires. None was filled or signed off. Record "Clock edges at the trunk" holds trials of the
+own marker count after its antenna round; and the third to fifth mend rounds' routes of their changed and
+marked nets around the held wires, with the same readings. The trunk lra_eco row is the sign-off's figures of the filled database after
+the setup and keep rounds from ``signoff run signoff/lra_eco.toml --only electrical,routing,slack,clocks,antenna``
+at 206e7d2, which is no sign-off; its hold is at 60 ps of uncertainty and its DRC figure the routing check's
+count. None was filled or signed off. Record "Clock edges at the trunk" holds trials of the
 post-route repair and the clock tree stage that are not in the table.

@@ -41,10 +41,13 @@ clean, setup +0.087 ns at ss and hold +0.051 ns at ff (figures in `runs/signoff.
 checks pass scan shift, the four-state simulation, SRAM input slew (0.467 ns) and the hold-buffer share
 (1.05%), and fail the clock insertion: the rising edge reaches the latest register at 3.46 ns at ss, within
 3.5 ns, but the falling edge at 3.74 ns (record "Clock edges at the trunk" reads why). `lra_eco` was then
-built on this base as far as its third mend round (record "Production revision on main"), with 350 slew pins
-over its 1.0 ns at ss after the second round, 13 of them on the clock trunk that its ECO holds, and 569
-markers after the third round's route; it has not been filled or signed off. The verdicts below are release
-1.0's, and the table gives release 1.0's revisions and main's `lra`.
+built on this base to GDS and its hand-off views (`make flow-handoff-eco`, 3 h 59 min of stages; record
+"Production revision on main"). A sign-off of five of its checks (`--only`, so no sign-off) passed setup,
+hold, clocks and antennas, left 46 slew pins over its 1.0 ns at ss open and failed routing on 78 items, 17 of
+them short items, 76 east of the middle macro row. The project's own checks fail its change count (5.55%
+against 3%), its unmoved clock tree and registers (150 changes; the keep round resized the trunk root) and the
+clock insertion (falling edge 3.56 ns at ss). The verdicts below are release 1.0's, and the table gives
+release 1.0's revisions and main's `lra`.
 
 - Release 1.0's engineering revision `lra` is **signed off**: SIGNOFF PASS at ca6e553, and the release bars
   pass. Main's `lra` is **signed off** by the command: SIGNOFF PASS at 88530af (record "Port registers on the
@@ -52,8 +55,9 @@ markers after the third round's route; it has not been filled or signed off. The
   3.5 ns; the rising edge, on which the registers sample, 3.46 ns).
 - The production revision `lra_eco` is **not signed off**: in release 1.0 it misses only its 1.0 ns transition
   limit (393 pins at ss, worst 1.34 ns), and setup, hold at 60 ps, routing, LVS, DRC, antennas, IR and its
-  frozen clock tree, macros and registers pass. On main it has been built through three of its five mend
-  rounds and not signed off (record "Production revision on main").
+  frozen clock tree, macros and registers pass. On main it has been built to GDS and fails routing (78
+  items) and the project's change-count, unmoved-tree and clock insertion checks (record "Production revision
+  on main"); its whole sign-off has not run.
 
 In release 1.0 the flow from an empty build folder took about 8 hours, longer than one working session, so the
 build ran as three commands in that one folder: `make flow-handoff` built `lra` from synthesis to its hand-off
@@ -140,12 +144,17 @@ Open items:
   trials left both edges over 3.3 ns at the tree stage (record "Clock edges at the trunk"; trial patches in
   `runs/trials`). A fix needs a new plan of the gated branches below the spine, built from the clock tree
   stage on. Open.
-- Main's `lra_eco` is built through its third mend round and not signed off (record "Production revision on
-  main"). Its ECO, its route of every net and two mend rounds that route every net again took 2 h 35 min and
-  left 350 slew pins over 1.0 ns at ss; 13 of them are the trunk root's output and the spine inverters' inputs
-  (1.13 to 1.21 ns) behind the base's `inv_12` root, which the ECO holds. The third round's route of its
-  changed nets around the held wires ended at 569 markers. No `make signoff` has run on main as one command.
-  On main the flow from an empty build folder to `lra`'s hand-off views takes about 2 h 30 min of stages.
+- Main's `lra_eco` is built to GDS and not signed off (record "Production revision on main"). Its ECO, its
+  route of every net and five mend rounds left 46 slew pins over 1.0 ns at ss after the keep round (worst
+  1.325 ns), and its routes of changed nets around the held wires left 78 routing items, 76 of them east of
+  the middle macro row (17 short items), as on earlier bases. Its routes of every net and their antenna
+  repairs added 2,851 diodes, so the ECO changes 5.55% of the base's instances against 3%. The keep round
+  sized the trunk root (`inv_12`, which the base's post-route repair chose, is no clock master, so the rounds'
+  hold on clock masters misses it), and framer output registers and two clock loads were moved: 150 changes to
+  the frozen tree, sinks and registers. Before the keep round, 13 of the slew pins were the trunk root's
+  output and the spine inputs (1.13 to 1.21 ns), which the ECO must not change. Its whole sign-off (about 45
+  minutes, most of it DRC) has not run, and no `make signoff` has run on main as one command. On main the flow
+  from an empty build folder to `lra`'s hand-off views takes about 2 h 30 min of stages.
 - The eighth mend round stops when the seventh leaves no marked net (its router has no net to route), so the
   flow fills the seventh round's database; a base that needs the eighth round must set `FINAL_FROM`.
 - `lra_eco` is not signed off: in release 1.0 it misses transition at ss (393 pins between 1.0 and 1.34 ns;
