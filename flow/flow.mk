@@ -15,7 +15,7 @@ export FLOW_SDC := constraints/lra_flow.sdc
 export LIB_SS := $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 export LIB_FF := $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export TECH_LEF := $(KIT_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-export CELL_LEF := $(KIT_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+export CELL_LEF := $(FLOW_BUILD)/kit/sky130_fd_sc_hd.lef
 export SRAM_LIB := $(FLOW_BUILD)/kit/$(SRAM).lib
 export SRAM_LIB_FAST := $(FLOW_BUILD)/kit/$(SRAM)_fast.lib
 export SRAM_LEF := $(FLOW_BUILD)/kit/$(SRAM).lef
@@ -32,12 +32,13 @@ KIT := $(SRAM_LIB) $(SRAM_LIB_FAST) $(SRAM_LEF)
 
 flow: flow-detail flow-image
 
-# Make run-time copies of the SRAM views, rewritten only when their content changes
+# Make run-time copies of the SRAM views and of the cells' LEF, rewritten only when their content changes
 flow-kit:
 	@mkdir -p $(FLOW_BUILD)/kit $(FLOW_OUT)
 	@python3 flow/sram_views.py $(KIT_REF)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib \
 		$(KIT_REF)/sky130_sram_macros/lef/$(SRAM).lef $(SRAM_LIB).new $(SRAM_LIB_FAST).new $(SRAM_LEF).new
-	@for file in $(KIT); do cmp -s $$file.new $$file && rm $$file.new || mv $$file.new $$file; done
+	@python3 flow/cell_views.py $(KIT_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(CELL_LEF).new
+	@for file in $(KIT) $(CELL_LEF); do cmp -s $$file.new $$file && rm $$file.new || mv $$file.new $$file; done
 
 flow-synth: flow-kit
 	@python3 flow/lra_files.py $(FLOW_DESIGN) > $(FLOW_OUT)/files.f.new

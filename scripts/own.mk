@@ -37,7 +37,7 @@ OWN_LIB_ss := $(OWN_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 OWN_LIB_ff := $(OWN_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 OWN_SPEF_ss = $(OWN_SPEF_SS)
 OWN_SPEF_ff = $(OWN_SPEF_FF)
-OWN_CHECKS := own-four-state own-scan-shift own-clock own-sram-slew own-hold-buffers
+OWN_CHECKS := own-four-state own-scan-shift own-clock own-sram-slew own-hold-buffers own-antenna
 OWN_CLOCK_RUNS := func:ss func:ff shift:ss shift:ff
 OWN_SRAM_MASTER := sky130_sram_2kbyte_1rw1r_32x512_8
 OWN_SRAM_SLEW = $(OWN_VIEWS) OWN_ODB=$(OWN_ODB) OWN_CORNER=ss OWN_CELL_LIB=$(OWN_LIB_ss) OWN_SRAM_MACROS=$(OWN_SRAM_MACROS)
@@ -175,6 +175,26 @@ own-clock-selftest:
 	@echo "OWN_CLOCK_SELFTEST PASS: the check fails under a 1 ps insertion limit, a 1 ps clock slew limit, and on a SPEF without the clock root net or with that net truncated"
 
 # Slew at the data, address, mask and control inputs of every SRAM in func at ss
+# Antenna ratios of every layer on the drawn wires, where a driver's or diode's diffusion counts only from the
+# layer that joins it (scripts/own_antenna.py), with the gate areas of the flow's run-time copy of the SRAM LEF
+OWN_ANTENNA_SRAM_LEF ?= $(OWN_FLOW)/../kit/$(OWN_SRAM_MASTER).lef
+OWN_ANTENNA_TIMEOUT ?= 1800
+OWN_ANTENNA_VIEWS = OWN_TECH_LEF=$(OWN_KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+	OWN_CELL_LEF=$(OWN_KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef OWN_SRAM_LEF=$(OWN_ANTENNA_SRAM_LEF)
+own-antenna:
+	@mkdir -p $(OWN_BUILD)/antenna
+	@env $(OWN_ANTENNA_VIEWS) OWN_ODB=$(OWN_ODB) OWN_ANTENNA_REPORT=$(OWN_BUILD)/antenna/antenna.rpt \
+		timeout -k 30 $(OWN_ANTENNA_TIMEOUT) openroad -python -no_init scripts/own_antenna.py \
+		> $(OWN_BUILD)/antenna/check.log 2>&1; code=$$?; \
+		grep -E '^own_antenna:|^OWN_ANTENNA' $(OWN_BUILD)/antenna/check.log; \
+		grep -q '^OWN_ANTENNA [PF]A' $(OWN_BUILD)/antenna/check.log || \
+		echo "OWN_ANTENNA FAIL: no verdict, $$( [ $$code -eq 124 ] && echo "time-out after $(OWN_ANTENNA_TIMEOUT) s" || echo "exit code $$code")"; \
+		grep -q '^OWN_ANTENNA PASS' $(OWN_BUILD)/antenna/check.log && [ $$code -eq 0 ]
+
+# Pass a net joined to its driver on met3 and fail the same net joined only through met4
+own-antenna-selftest:
+	@env $(OWN_ANTENNA_VIEWS) sh scripts/own_antenna_selftest.sh $(OWN_BUILD)/selftest/antenna
+
 own-sram-slew:
 	@mkdir -p $(OWN_BUILD)/sram_slew
 	@$(OWN_SRAM_SLEW) OWN_SDC=constraints/lra_func.sdc OWN_SPEF="$(OWN_SPEF_SS)" OWN_REPORTS=$(OWN_BUILD)/sram_slew \
