@@ -27,13 +27,13 @@ def pin(match):
 def macro(match):
     name = match.group(1)
     before = len(dropped)
-    body = re.sub(r"\n\s*PIN\s+(\S+).*?\n\s*END\s+\1\b", pin, match.group(0), flags=re.S)
+    body = re.sub(r"\n\s*PIN\s+(\S+).*?\n\s*END\s+\1(?=\s)", pin, match.group(0), flags=re.S)
     for index in range(before, len(dropped)):
         dropped[index] = f"{name}/{dropped[index]}"
     return body
 
 
-text = re.sub(r"\nMACRO\s+(\S+).*?\nEND\s+\1\b", macro, text, flags=re.S)
+text = re.sub(r"\nMACRO\s+(\S+).*?\nEND\s+\1(?=\s)", macro, text, flags=re.S)
 if not dropped:
     sys.exit("cell_views: no pin with both a gate and a diffusion area; the kit's LEF has changed")
 open(out, "w").write(text)

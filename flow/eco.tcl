@@ -30,10 +30,12 @@ puts "eco: numbered $index antenna diodes from ANTENNA_1"
 set before [net_pins]
 set masters [cell_masters]
 
-# Protect the detailed route's antenna faults with diodes while every net still has its wires, so that the
-# route of the changed nets starts with them in place
+# Name the detailed route's antenna faults, whose nets the route of every net after this stage repairs with
+# jumpers and diodes on its global route before its detailed route. A diode repair here, on the detailed
+# route, stopped in its incremental global route with GRT-0183 (heap underflow in the 3D maze route of a
+# signal net) once the cell LEF no longer counted diodes as gates and the global route stage had added 13,873
+# diodes.
 set antennas [antenna_nets]
-repair_antennas $antenna_diode -ratio_margin 10
 
 # Port registers, and the clock arrivals and sizing procedures
 source $::env(FLOW_DIR)/clock_sizing.tcl

@@ -64,10 +64,12 @@ def read_tech(path):
 def read_pin_areas(paths):
     """Gate and diffusion area of each (master, pin) from the LEFs."""
     gate, diff = {}, {}
+    # An END line is matched up to the white space after the name, since a bus pin's name (din0[11]) ends in a
+    # bracket, after which a word boundary never falls
     for path in paths:
         text = open(path).read()
-        for master, body in re.findall(r"\nMACRO\s+(\S+)(.*?)\nEND\s+\1\b", text, re.S):
-            for pin, pin_body in re.findall(r"\n\s*PIN\s+(\S+)(.*?)\n\s*END\s+\1\b", body, re.S):
+        for master, body in re.findall(r"\nMACRO\s+(\S+)(.*?)\nEND\s+\1(?=\s)", text, re.S):
+            for pin, pin_body in re.findall(r"\n\s*PIN\s+(\S+)(.*?)\n\s*END\s+\1(?=\s)", body, re.S):
                 gates = [float(a) for a in re.findall(r"ANTENNAGATEAREA\s+([\d.]+)", pin_body)]
                 diffs = [float(a) for a in re.findall(r"ANTENNADIFFAREA\s+([\d.]+)", pin_body)]
                 # A pin with diffusion counts as diffusion alone: the kit's LEF also gives the diode's pin
@@ -170,6 +172,17 @@ def main():
     block = db.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
     wanted = set(env.get("OWN_ANTENNA_NETS", "").split())
+    # Every signal input of a master in use must have a gate area read from the LEFs
+    unread = set()
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        for mterm in master.getMTerms():
+            if mterm.getIoType() == "INPUT" and mterm.getSigType() in ("SIGNAL", "CLOCK"):
+                key = (master.getName(), mterm.getName())
+                if key not in gate_area and key not in diff_area:
+                    unread.add(f"{key[0]}/{key[1]}")
+    if unread:
+        fail(f"{len(unread)} input pins in use have no antenna area in the LEFs, e.g. {' '.join(sorted(unread)[:5])}")
 
     violations = []
     checked = 0

@@ -2,7 +2,8 @@
 # Show the own antenna check passing a net whose met3 joins its driver on met3, failing the same net when its
 # met3 reaches the driver only through met4 (tests/antenna): the driver's diffusion then does not protect the
 # gate while met3 is etched, and met3's limit without diffusion applies; and failing a net of 1,160 um of met3
-# into one gate with three diodes beside it, whose diffusion raises the limit but does not lower the ratio.
+# into one gate with three diodes beside it, whose diffusion raises the limit but does not lower the ratio;
+# and failing on a cell LEF without gate areas, which it cannot judge.
 # Arguments: build folder. Settings: OWN_TECH_LEF, OWN_CELL_LEF, OWN_SRAM_LEF.
 set -u
 build=$1
@@ -42,5 +43,14 @@ TCL
 		fi ;;
 	esac
 done
-[ $status -eq 0 ] && echo "OWN_ANTENNA_SELFTEST PASS: the check fails met3 where the driver is joined only through met4, and where diodes guard a gate on a long net"
+# A LEF without gate areas is an unread input, not a pass
+grep -v 'ANTENNAGATEAREA' "$OWN_CELL_LEF" > "$build/no_gate_area.lef"
+OWN_CELL_LEF=$build/no_gate_area.lef OWN_ODB=$build/direct.odb OWN_ANTENNA_REPORT=$build/unread.rpt \
+	openroad -python -no_init scripts/own_antenna.py > "$build/unread.log" 2>&1
+code=$?
+grep '^OWN_ANTENNA' "$build/unread.log" | sed "s/^/unread: /"
+if [ $code -eq 0 ] || ! grep -q 'have no antenna area in the LEFs' "$build/unread.log"; then
+	echo "OWN_ANTENNA_SELFTEST FAIL: the check ran on a cell LEF without gate areas"; status=1
+fi
+[ $status -eq 0 ] && echo "OWN_ANTENNA_SELFTEST PASS: the check fails met3 where the driver is joined only through met4, where diodes guard a gate on a long net, and on a LEF without gate areas"
 exit $status
