@@ -365,6 +365,13 @@ the block's user:
   revision's setup by sizing"), so the handed-off ``lra_eco`` is the keep round's: the setup run's, with 11
   drivers sized where the stronger master fits the routed wires and no wire changed (run record "Sizing
   drivers on their routed wires").
+- Antenna ratios: release 1.0 and every build before commit 8cd8ba8 were repaired and checked by
+  ``check_antennas`` on the kit's cell LEF, which gives the diode's pin a gate area of 0.4347 um2, so that a
+  diode lowered a net's ratio as if it were a gate. Measured on the GDS of ``lra`` at commit 7cc28b1 with a
+  diode counted as diffusion alone, 124 nets stood over the ratio, the worst at 10,985 on met3 against 3,304.
+  The flow now reads a run-time copy of the cell LEF without those gate areas, and the project's own antenna
+  check (``make own-antenna``) judges every layer on the drawn wires; release 1.0's layouts have not been
+  measured so, and should be taken as failing.
 - The release 1.0 run ran in one build folder that began empty, but as three commands, since the flow from
   empty takes about 8 hours (run record "Release 1.0").
 - The static drop share between the parent and the block has not been agreed.

@@ -63,6 +63,7 @@ trunk eco mend 4    d5b98e5    ECO mend 4    +0.139              0          +0.0
 trunk eco mend 5    d5b98e5    ECO mend 5    +0.005              0          +0.050             0           339         not read
 trunk lra_eco       d5b98e5    ECO, GDS      +0.200              0          +0.052             0           78          not read
 both-edges lra      a728f98    GDS           +0.142              0          +0.053             0           1           642,778
+antenna lra         0caeed6    mend 2        +0.041              0          +0.052             0           137         665,251
 ==================  =========  ============  ==================  =========  =================  ==========  ==========  ===============
 
 Placement timing uses ideal clocks, and placement is detailed placement. Overflow is the three-round
@@ -151,6 +152,9 @@ the setup and keep rounds from ``signoff run signoff/lra_eco.toml --only electri
 at 206e7d2, which is no sign-off; its hold is at 60 ps of uncertainty and its DRC figure the routing check's
 count. None was filled or signed off. Record "Clock edges at the trunk" holds trials of the
 post-route repair and the clock tree stage that are not in the table.
+The antenna lra row (stage mend 2) is the flow's own report at the second mend round's repair, on the first
+round's extraction, of the build of record "Diodes counted as diffusion", which stopped in its fourth mend
+round; its DRC figure is the second round's route's own marker count, and no sign-off ran on it.
 The both-edges lra row is the sign-off's figures of the build from an empty folder of record "Both clock
 edges" (``signoff run signoff/lra.toml`` at a728f98, without ``--record``, which failed routing and LVS on one
 short); its DRC figure is the routing check's count.

@@ -32,12 +32,33 @@ at its own limits; every miss stands in `signoff/pending` with its figure. Runs 
   `g_link[0].u_rx.accepted_slots[40]` and `net10963` that the seventh mend round's route left; DRC, setup,
   hold, transition, clocks and IR pass. Filled from the eighth mend round instead (`FINAL_FROM=mend_eighth`),
   a copy of the build passed the routing check; its other checks were not run.
+- **Main's `lra` at 0caeed6** (record "Diodes counted as diffusion") is **not signed off**; no sign-off has
+  run on it. The flow now reads a run-time copy of the cell LEF in which the diode's pin has no gate area, so
+  that its antenna check and repair see the true ratio, and the project's own antenna check (`make
+  own-antenna`) judges every layer of the drawn wires. The build from an empty folder (`make flow-handoff`,
+  stopped during its fourth mend round) added 1,548 jumpers and 13,881 diodes in its global route's antenna
+  repair, and its routes then left 168 nets over a ratio on the detailed route, 16 after the route of every
+  net and none after the first and second mend rounds, by the own check and by `check_antennas` on the
+  run-time LEFs alike; 73,067 cells without taps (19,449 diodes), setup +0.041 ns at ss and hold +0.052 ns at
+  ff by the flow on the first mend round's extraction, and the latest clock arrival at 3.612 ns at ss after
+  that round (row `own-clock-lra`). Its last mend rounds, fill, GDS, views, sign-off and other own checks did
+  not run.
+- **Antennas on the layouts before 8cd8ba8**: the flow and sign-off judged them with `check_antennas` on the
+  kit's cell LEF, which gives the diode's pin a gate area of 0.4347 um2, so that each diode lowered a net's
+  ratio as if it were a gate. Measured on the GDS of `lra` at commit 7cc28b1 (the layout of the a728f98 build
+  above) with a diode counted as diffusion alone, 124 nets stood over the ratio, the worst at 10,985 on met3
+  against 3,304. Release 1.0's layouts have not been measured so, and are taken as failing.
 - **Main's `lra_eco`** is **not signed off**. Its last build is on the base of 88530af (record "Production
   revision on main"): five sign-off checks run (`--only`), routing fails on 78 items, 46 slew pins over 1.0 ns
   at ss (worst 1.325 ns) stay open, and the project's own checks fail its change count (5.55% against 3%), its
   unmoved clock tree, macros and registers (150 changes) and its clock insertion (falling edge 3.56 ns). The
   flow's mends since then (the keep round and the held route hold the clock tree by its nets and cells, commit
-  24ea831; tie-cell padding in the held route, a728f98) have not been built on `lra_eco`.
+  24ea831; tie-cell padding in the held route, a728f98) have not been built on `lra_eco` here. A `make
+  signoff` of commit 7cc28b1 from a clean checkout, which built both revisions, failed `lra_eco` on LVS (5
+  shorts between antenna diodes' nets and logic nets east of the middle macro row), DRC (4 met1 width, 47 met1
+  spacing and 1 met2 spacing items) and its recorded figures (cell area 653,450 against the recorded 637,902
+  um2, change fraction 0.0067 against 0.0085, exceptions 1 against 2), beside its pending rows; it has not
+  been built with the cell LEF copy.
 - No `make signoff` has run on main as one command. From an empty build folder `lra` takes about 3 h of stages
   to its hand-off views on this machine (2 h 46 min on the build above), `lra_eco` about 4 h more and the two
   sign-offs about 45 minutes, so both revisions cannot be built and signed off within one working session
@@ -79,7 +100,8 @@ scoreboard in purple, release in orange, other logic and the clock tree in grey,
 | Detailed routing | clean | clean (passes) | clean (passes) | clean (passes) | 1 short on met1 (fails) |
 | DRC | clean | clean (passes); SRAMs as black boxes | clean (passes); SRAMs as black boxes | clean (passes); SRAMs as black boxes | clean (passes); SRAMs as black boxes |
 | LVS | clean | clean (passes) | clean (passes) | clean (passes) | 1 short, the routing short (fails) |
-| Antennas | none over the ratio | none (passes) | none (passes) | none (passes) | none (passes) |
+| Antennas (sign-off, `check_antennas` on the kit's LEF) | none over the ratio | none (passes) | none (passes) | none (passes) | none (passes) |
+| Antennas, a diode as diffusion alone | none over the ratio | not measured | not measured | not measured | 124 nets over on the GDS at 7cc28b1, worst 10,985 against 3,304 on met3 (fails) |
 | Setup at ss, tt, ff | not negative | +0.090, +2.550, +3.555 ns (passes) | +0.130, +2.601, +3.584 ns (passes) | +0.087, +4.600, +4.956 ns (passes) | +0.142, +4.578, +5.023 ns (passes) |
 | Hold at ss, tt, ff | not negative (`lra_eco` at 60 ps of uncertainty) | +0.220, +0.098, +0.042 ns (passes) | +0.156, +0.043, +0.032 ns (passes) | +0.209, +0.064, +0.051 ns (passes) | +0.290, +0.123, +0.053 ns (passes) |
 | Max transition and capacitance | 1.5 ns (`lra_eco` 1.0 ns) | none over (passes) | 393 slew pins at ss (worst 1.34 ns); capacitance passes | none over (passes) | none over (passes) |
@@ -100,6 +122,18 @@ own checks, the clock insertion at f3898a7, which reads the latency to the picos
 edges"). Main's `lra_eco` has no column, since it has not been built on main's present flow (above).
 
 Open items:
+
+- Antennas: no layout on main has passed the project's own antenna check with a sign-off beside it. On the
+  build of record "Diodes counted as diffusion" the own check passes on the first and second mend rounds'
+  databases, but that build has no final database, GDS or sign-off yet; the build of a728f98 fails on its GDS
+  (124 nets, above). The global route stage adds about 13,900 diodes, 2.5 um2 each, so the cell area moves
+  past 2% of the figure in `runs/signoff.csv`, which needs recording again once such a build is signed off.
+  `lra_eco` has not been built with the cell LEF copy; the antenna repairs of its routes of every net will add
+  diodes to its change count, which the diodes already put over 3% on the base of 88530af.
+- `lra_eco`'s LVS, DRC and recorded figures (rows `lra_eco:lvs`, `lra_eco:drc` and `lra_eco:record`): from the
+  `make signoff` of 7cc28b1 above; the LVS shorts and DRC items lie where its routes of changed nets around
+  the held wires leave routing items (row `lra_eco:routing`), and the figures can be recorded again only on a
+  build of `lra_eco` here.
 
 - `lra`'s clock insertion by the project's own check (row `own-clock-lra`): on the build of record "Both clock
   edges" (a728f98) the rising edge reaches the latest register at 3.504 ns at ss against 3.5 ns, and the
