@@ -3,7 +3,7 @@ Diodes counted as diffusion
 
 ``lra`` built from an empty build folder with the flow reading a run-time copy of the cell LEF in which a pin
 that has a diffusion area has no gate area (commit 8cd8ba8, ``flow/cell_views.py``), and with the post-route
-repair leaving the detailed route's antenna faults to the route of every net after it (0caeed6).
+repair leaving the detailed route's antenna faults to the route of every net after it (ba57ae4).
 
 Why
 ---
@@ -23,7 +23,7 @@ Run
 
 ``make flow-handoff`` in the project folder with ``build`` a link to an empty folder: synthesis at 7cc28b1,
 whose synthesis inputs are this flow's, the stages from scan chains to the detailed route and extraction at
-8cd8ba8, and the post-route repair and the stages after it at 0caeed6, since at 8cd8ba8 the post-route
+8cd8ba8, and the post-route repair and the stages after it at ba57ae4, since at 8cd8ba8 the post-route
 repair's ``repair_antennas`` on the detailed route stopped in its incremental global route with GRT-0183
 (heap underflow in the 3D maze route of signal net ``net13024``, after it had inserted 487 diodes). Routing
 ran at 12 threads and the other sessions at 8; CI ran on 3 cores beside the first stages and again beside the

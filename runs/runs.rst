@@ -63,7 +63,7 @@ trunk eco mend 4    d5b98e5    ECO mend 4    +0.139              0          +0.0
 trunk eco mend 5    d5b98e5    ECO mend 5    +0.005              0          +0.050             0           339         not read
 trunk lra_eco       d5b98e5    ECO, GDS      +0.200              0          +0.052             0           78          not read
 both-edges lra      a728f98    GDS           +0.142              0          +0.053             0           1           642,778
-antenna lra         0caeed6    mend 2        +0.041              0          +0.052             0           137         665,251
+antenna lra         ba57ae4    mend 2        +0.041              0          +0.052             0           137         665,251
 ==================  =========  ============  ==================  =========  =================  ==========  ==========  ===============
 
 Placement timing uses ideal clocks, and placement is detailed placement. Overflow is the three-round

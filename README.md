@@ -32,7 +32,7 @@ at its own limits; every miss stands in `signoff/pending` with its figure. Runs 
   `g_link[0].u_rx.accepted_slots[40]` and `net10963` that the seventh mend round's route left; DRC, setup,
   hold, transition, clocks and IR pass. Filled from the eighth mend round instead (`FINAL_FROM=mend_eighth`),
   a copy of the build passed the routing check; its other checks were not run.
-- **Main's `lra` at 0caeed6** (record "Diodes counted as diffusion") is **not signed off**; no sign-off has
+- **Main's `lra` at ba57ae4** (record "Diodes counted as diffusion") is **not signed off**; no sign-off has
   run on it. The flow now reads a run-time copy of the cell LEF in which the diode's pin has no gate area, so
   that its antenna check and repair see the true ratio, and the project's own antenna check (`make
   own-antenna`) judges every layer of the drawn wires. The build from an empty folder (`make flow-handoff`,
