@@ -142,8 +142,13 @@ $(1)-repair: $(1)-extract
 		$$(FLOW_OUT)/$(4).odb $$(FLOW_OUT)/$(5)_slow.spef $$(FLOW_OUT)/$(5)_fast.spef -- \
 		env $(7) MEND_FROM=$(4) MEND_RC=$(5) MEND_TO=$(5)_placed $$(OPENROAD) flow/mend.tcl
 $(1): $(1)-repair
-	@$$(STAGE) $(3) $$(HELD) $$(addprefix $$(FLOW_OUT)/$(5)_placed.,def nets cells) -- \
-		$$(call held_route,$$(FLOW_OUT)/$(5)_placed,$$(FLOW_OUT)/$(5),$$(FLOW_OUT)/reports/$(3).drc.rpt,$(or $(9),changed),$(or $(8),1),$(if $(9),1,3))
+	@if grep -q . $$(FLOW_OUT)/$(5)_placed.nets || grep -q . $$(FLOW_OUT)/$(5)_placed.cells; then \
+		$$(STAGE) $(3) $$(HELD) $$(addprefix $$(FLOW_OUT)/$(5)_placed.,def nets cells) -- \
+		$$(call held_route,$$(FLOW_OUT)/$(5)_placed,$$(FLOW_OUT)/$(5),$$(FLOW_OUT)/reports/$(3).drc.rpt,$(or $(9),changed),$(or $(8),1),$(if $(9),1,3)); \
+	else \
+		echo "flow: $(3) changed no cell and no net, and takes $(4).odb as it stands"; \
+		cp $$(FLOW_OUT)/$(4).odb $$(FLOW_OUT)/$(5).odb; \
+	fi
 endef
 
 # Mend the repaired route in four rounds. On the resize run two rounds served: the first left 4 of 26 markers
@@ -179,10 +184,11 @@ $(eval $(call mend_stages,flow-mend-sixth,flow-mend-fifth,mend_sixth,mend_fifth,
 $(eval $(call mend_stages,flow-mend-seventh,flow-mend-sixth,mend_seventh,mend_sixth,mend_seventh,,$(BASE_MEND_ENV) MEND_WIRE_SLEW=1))
 $(eval $(call mend_stages,flow-mend-eighth,flow-mend-seventh,mend_eighth,mend_seventh,mend_eighth,,$(BASE_MEND_ENV) MEND_WIRE_SLEW=1))
 
-# Fill the repaired route. The seventh round is the last one: on the build of record "Port registers on the
-# trunk" it left one marker and the eighth round found no net to route, and its router stops on an empty
-# route (DRT-0626). The eighth round stays for a base whose seventh round leaves marked nets.
-FINAL_FROM ?= mend_seventh
+# Fill the repaired route of the eighth round. A round that changes no cell and finds no net to route, since
+# the round before left no marker and no fault, takes the database before it as it stands, where the router
+# would stop on an empty route (DRT-0626). Filling an earlier round's database left its markers in the layout:
+# on the build of a728f98 the seventh round's route left one short on met1, which sign-off found.
+FINAL_FROM ?= mend_eighth
 flow-final: flow-$(subst _,-,$(FINAL_FROM))
 	@$(STAGE) final flow/final.tcl $(COMMON) $(KIT) $(FLOW_OUT)/$(FINAL_FROM).odb -- \
 		env FINAL_FROM=$(FINAL_FROM) FINAL_TO=final $(OPENROAD) flow/final.tcl
