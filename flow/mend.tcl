@@ -62,16 +62,17 @@ set masters [cell_masters]
 
 # MEND_CLOCK_EDGES=1 sizes the clock tree on the extracted wires of the route of every net, while the latest
 # clock arrival at ss, on either edge, lies over 3.4 ns (the specification's 3.5 ns less 0.1): first the
-# trunk's root and spine inverters, root first and root again last, then the clock gates and buffers below
-# the spine on the branch of each latest arrival in turn, by the order of better_arrivals. The post-route
-# repair sizes the same cells before that route, which draws every net again but the tree's nets between
-# buffers and into clock gates, and so moves the arrivals. A spine inverter with long loads can set a whole
-# branch's arrival where every cell below it already has the strongest master, and sizing it need not move
-# the latest arrival, which may lie on another branch: so each trunk inverter takes the master that gives the
-# least excess over 3.4 ns summed over every register and macro clock pin and both edges, with the port
-# registers no further from the mean, the spread within its bound and the latest arrival no later. Branch
-# cells on the trunk's nets of a non-default rule keep their masters; the trunk's resized inverters change
-# their nets' pins, and those nets are routed again under their rule.
+# trunk's root and spine inverters, root first and root again last, then the clock gates and buffers below the
+# spine on the branch of each latest arrival in turn, by the order of better_arrivals. The post-route repair
+# sizes the same cells before that route, which draws every net again but the tree's nets between buffers and
+# into clock gates, and so moves the arrivals. A spine inverter with long loads can set a whole branch's
+# arrival where every cell below it already has the strongest master, and sizing it need not move the latest
+# arrival, which may lie on another branch: so each trunk inverter takes the master that gives the least
+# excess over 3.4 ns summed over every register and macro clock pin and both edges, with the port registers
+# within 0.45 ns of the mean (sign-off's 0.5 ns less 0.05) or no further than before, the spread within its
+# bound and the latest arrival no later. Branch cells on the trunk's nets of a non-default rule keep their
+# masters; the trunk's resized inverters change their nets' pins, and those nets are routed again under their
+# rule.
 proc late_arrivals {} {
     lassign [slow_arrivals] latest spread off
     set excess 0.0
@@ -89,11 +90,8 @@ proc late_arrivals {} {
 proc fewer_late_arrivals {a b} {
     lassign $a latest spread off excess
     lassign $b best_latest best_spread best_off best_excess
-    if {$spread > $::spread_bound || $latest > max(3.4, $best_latest) + 0.001} { return 0 }
-    set port_excess [expr {max(0.0, $off - 0.4)}]
-    set best_port_excess [expr {max(0.0, $best_off - 0.4)}]
-    if {$port_excess < $best_port_excess - 0.001} { return 1 }
-    return [expr {$port_excess <= $best_port_excess + 0.001 && $excess < $best_excess - 0.001}]
+    if {$spread > $::spread_bound || $latest > max(3.4, $best_latest) + 0.001 || $off > max(0.45, $best_off)} { return 0 }
+    return [expr {$excess < $best_excess - 0.001}]
 }
 
 if {[info exists ::env(MEND_CLOCK_EDGES)] && $::env(MEND_CLOCK_EDGES)} {
