@@ -60,73 +60,20 @@ set clock_nets [hold_clock_nets]
 set before [net_pins]
 set masters [cell_masters]
 
-# MEND_CLOCK_EDGES=1 sizes the clock tree on the extracted wires of the route of every net, while the latest
-# clock arrival at ss, on either edge, lies over 3.4 ns (the specification's 3.5 ns less 0.1): first the
-# trunk's root and spine inverters, root first and root again last, then the clock gates and buffers below the
-# spine on the branch of each latest arrival in turn, by the order of better_arrivals. The post-route repair
-# sizes the same cells before that route, which draws every net again but the tree's nets between buffers and
-# into clock gates, and so moves the arrivals. A spine inverter with long loads can set a whole branch's
-# arrival where every cell below it already has the strongest master, and sizing it need not move the latest
-# arrival, which may lie on another branch: so each trunk inverter takes the master that gives the least
-# excess over 3.4 ns summed over every register and macro clock pin and both edges, with the port registers
-# within 0.45 ns of the mean (sign-off's 0.5 ns less 0.05) or no further than before, the spread within its
-# bound and the latest arrival no later. Branch cells on the trunk's nets of a non-default rule keep their
-# masters; the trunk's resized inverters change their nets' pins, and those nets are routed again under their
-# rule.
-proc late_arrivals {} {
-    lassign [slow_arrivals] latest spread off
-    set excess 0.0
-    foreach pin [sta::all_registers -clock_pins] {
-        set vertex [lindex [$pin vertices] 0]
-        foreach edge {rise fall} {
-            dict for {key time} [::clock_arrival::edges $vertex $edge max] {
-                if {[lindex $key 1] eq "slow"} { set excess [expr {$excess + max(0.0, 1e9 * $time - 3.4)}] }
-            }
-        }
-    }
-    return [list $latest $spread $off $excess]
-}
-
-proc fewer_late_arrivals {a b} {
-    lassign $a latest spread off excess
-    lassign $b best_latest best_spread best_off best_excess
-    if {$spread > $::spread_bound || $latest > max(3.4, $best_latest) + 0.001 || $off > max(0.45, $best_off)} { return 0 }
-    return [expr {$excess < $best_excess - 0.001}]
-}
-
+# MEND_CLOCK_EDGES=1 sizes the clock gates and buffers below the spine on the branch of the latest clock
+# arrival at ss, on either edge, while it lies over 3.4 ns (the specification's 3.5 ns less 0.1), as the
+# post-route repair does before its route. That route draws every net again but the tree's nets between
+# buffers and into clock gates, and on the build of record "Clock edges at the trunk" it added about 0.2 ns
+# to the latest arrival (midway between early and late). Cells on the trunk's nets of a non-default rule keep their masters, so that those
+# nets keep their wires; the branch nets of the resized cells have changed pins and are routed again.
 if {[info exists ::env(MEND_CLOCK_EDGES)] && $::env(MEND_CLOCK_EDGES)} {
     source $::env(FLOW_DIR)/clock_sizing.tcl
     find_port_registers mend
-    set late [late_arrivals]
-    lassign $late latest spread off excess
+    set arrivals [slow_arrivals]
+    lassign $arrivals latest spread off
     set spread_bound [expr {$spread + 0.1}]
-    puts [format "mend: latest clock arrival %.3f ns at %s, spread %.3f ns, port registers within %.3f ns of the mean,\
-        %.3f ns over 3.4 ns in all at ss" $latest [get_full_name $::latest_pin] $spread $off $excess]
-    if {$latest > 3.4} {
-        set trunk [lsort [lmap inst [$block getInsts] {
-            expr {[regexp {^clk_trunk_(north|south)_(east|west)_[0-9]+$} [$inst getName]] ? [$inst getName] : [continue]}
-        }]]
-        if {[$block findInst clk_trunk_root] eq "NULL" || [llength $trunk] < 2} { error "mend: the clock trunk was not found" }
-        foreach name [concat clk_trunk_root $trunk clk_trunk_root] {
-            set cell [get_cells $name]
-            set best [get_property $cell ref_name]
-            foreach master $clock_inverters {
-                replace_cell $cell sky130_fd_sc_hd__$master
-                set trial [late_arrivals]
-                if {[fewer_late_arrivals $trial $late]} {
-                    set late $trial
-                    set best sky130_fd_sc_hd__$master
-                }
-            }
-            replace_cell $cell $best
-            puts [format "mend: %s takes %s, latest arrival %.3f ns, port registers within %.3f ns, %.3f ns over 3.4 ns in all" \
-                $name $best [lindex $late 0] [lindex $late 2] [lindex $late 3]]
-        }
-        set arrivals [slow_arrivals]
-        lassign $arrivals latest spread off
-        puts [format "mend: trunk sized, latest arrival %.3f ns, spread %.3f ns, port registers within %.3f ns of the mean at ss" \
-            $latest $spread $off]
-    }
+    puts [format "mend: latest clock arrival %.3f ns at %s, spread %.3f ns, port registers within %.3f ns of the mean at ss" \
+        $latest [get_full_name $::latest_pin] $spread $off]
     if {$latest > 3.4} {
         set branch_cells [size_latest_branches mend 1]
         lassign [slow_arrivals] latest spread off
