@@ -354,8 +354,10 @@ setup run (``lra_eco`` only) in "Meeting the production revision's setup by sizi
 Open items
 ----------
 
-``lra`` is signed off; ``lra_eco`` is not. These items stand between ``lra_eco`` and sign-off, or affect you as
-the block's user:
+Neither revision on main is signed off. Main's ``lra`` fails routing, LVS and DRC on items that the mend
+rounds' routes leave east of the middle macro row, and the project's own clock insertion check at 3.550 ns at
+ss against 3.5 ns (run record "Diodes counted as diffusion"); ``lra_eco`` has not been built on main's present
+flow. These items stand between the revisions and sign-off, or affect you as the block's user:
 
 - ``lra_eco`` misses transition: 393 pins between 1.0 and 1.34 ns at ss (release 1.0 run). Setup, hold,
   routing, DRC, LVS and antenna pass. Its views are built but not signed off. Closing rounds on its extracted

@@ -88,11 +88,73 @@ first mend round (``mend.odb``)           0 (passes)
 second mend round (``mend_again.odb``)    0 (passes)
 ========================================  =========================  ============================================
 
-Not run
--------
+Later mend rounds
+-----------------
 
-The build was stopped during its fourth mend round: the fifth to seventh rounds, the fill, the GDS, the
-views, the sign-off and the project's other checks did not run on this build, so it has no sign-off verdict
-and its GDS was not measured. The mend rounds took longer than on the build of record "Both clock edges", where
-all seven rounds took 2,165 s; this build's first round's route alone took 1,641 s, most of it in its antenna
-round.
+The build was stopped during its fourth mend round and continued from the third round's database at d290810
+(``make -o flow-mend-third flow-handoff``), whose mend stages are those of ba57ae4, so that the fourth to eighth
+rounds, the fill, the GDS and the views ran on the same database. A round that changes no cell and finds no net
+to route takes the database before it, and the flow fills the eighth round (adcec67). Router markers by each
+route's own count, after its antenna rounds, and times (s) of extraction, repair and route:
+
+==============  ===================  ======================  ==================
+Round           Nets routed          Markers after route     Time (s)
+==============  ===================  ======================  ==================
+fourth          16                   46                      79 + 240 + 477
+fifth           18                   69                      56 + 201 + 407
+sixth           26                   160                     74 + 201 + 391
+seventh         45                   139                     57 + 185 + 385
+eighth          46                   204                     57 + 215 + 543
+==============  ===================  ======================  ==================
+
+Each round's repair changed no cell but the sixth's (4 nets) and found no net over an antenna ratio; the flow
+read setup +0.140 ns at ss and hold +0.051 ns at ff on the seventh round's extraction, 73,068 cells without
+taps (665,277 um2). The markers lie east of the middle macro row (x 2,400 to 2,720 um, y 970 to 1,290 um) and
+near x 880 um, y 1,370 um: there the route of each round's marked nets around the held wires left as many
+markers as it took in, and more after its antenna rounds (sixth round: 123 after 20 iterations, 160 after the
+antenna round).
+
+One trial, not part of the flow: the sixth round's inputs routed again with the held nets within 10 um of the
+repair's 55 markers freed as well (``HELD_MARKER_HALO=10`` with the markers as ``HELD_PASS_MARKERS``), 898 nets
+in all, stood at 756 violations after seven iterations of its detailed route and was stopped.
+
+Fill, GDS and sign-off
+----------------------
+
+``check_antennas`` on the run-time LEFs found no net violation on the final database, and the project's own
+antenna check passed it (0 of 53,600 nets over a ratio, 287 s; it reads the SRAMs' pin shapes only, not the
+metal inside them). ``signoff run signoff/lra.toml -D flow=build/flow -j 6 --out build/signoff/lra`` at
+d290810, without ``--record``::
+
+    SIGNOFF FAIL lra (not signed off): 26 passed; failed: drc, record; open: routing, lvs; not applicable: frozen, rebuilt, levels, faults
+
+- routing: 89 items (56 met1 spacing, 25 met1 and 7 met2 shorts, 1 mcon cut spacing), 19 shorts between nets;
+- LVS: 11 shorts, most of them joining an antenna diode's net to a logic net; the other 9 items pass;
+- DRC: 43 ``m1.2`` and 1 ``ct.2`` items, SRAMs as black boxes, density not checked;
+- record: cell area 665,277 um2 against the recorded 638,435 (2% bar 12,800);
+- antenna (``check_antennas`` on the kit's LEF), setup +0.139 ns at ss, hold +0.052 ns at ff, +0.117 ns at tt,
+  electrical, clocks, IR (0.59%, 10.6 mV) and the rest pass; power 235.9 mW.
+
+The project's own checks (``make -f scripts/own.mk own-checks OWN_BUILD=build/own/lra``): four-state, scan
+shift (10 chains, 9,625 flops), SRAM input slew (0.473 ns at worst), hold buffers (1.00%, 681 cells) and the
+antenna check pass; clock insertion fails at ss, 3.550 ns on the rising edge at ``rst_n_meta_reg`` against
+3.5 ns (1.349 ns at ff). The self-tests that ran after them passed; the run ended on the clock check's
+failure.
+
+Trunk sizing in the first mend round (trial)
+--------------------------------------------
+
+On the third mend round's extraction 67 register clock pins stood over 3.5 ns at ss, all behind
+``clk_trunk_tap_8``, whose input slew was 0.995 ns from the spine inverter ``clk_trunk_south_west_1``
+(``inv_12``, ten long loads); every cell below it was already ``clkbuf_16``. There, ``inv_16`` on that
+inverter gave 3.514 ns and ``inv_16`` on ``clk_trunk_root`` 3.438 ns. The post-route repair accepts a trunk
+master only where it lowers the latest arrival of the whole tree, and had kept both.
+
+Commits adcec67 and 37690fe sized the root and spine in the first mend round by the summed excess over 3.4 ns
+at every clock pin, with the port registers within 0.45 ns of the mean: on the route of every net the latest
+arrival went from 3.713 to 3.557 ns and, with the branch sizing, to 3.484 ns before the round's route. That
+route drew the resized inverters' trunk nets around every other net held as wiring: on its extraction the
+latest arrival stood at 4.005 ns at ss, hold at -0.337 ns at ss and -0.141 ns at ff, and the slew at three
+taps' inputs had doubled (0.53 to 1.20 ns at ``clk_trunk_tap_23/A``). d290810 took the trial out. The same order
+in the post-route repair, tried on this build's extraction of the detailed route outside the flow, gave 3.550
+ns after the trunk (3.483 ns with the repair's own order), so it was not kept either.

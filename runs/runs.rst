@@ -64,6 +64,7 @@ trunk eco mend 5    d5b98e5    ECO mend 5    +0.005              0          +0.0
 trunk lra_eco       d5b98e5    ECO, GDS      +0.200              0          +0.052             0           78          not read
 both-edges lra      a728f98    GDS           +0.142              0          +0.053             0           1           642,778
 antenna lra         ba57ae4    mend 2        +0.041              0          +0.052             0           137         665,251
+antenna lra GDS     d290810    GDS           +0.139              0          +0.052             0           89          665,277
 ==================  =========  ============  ==================  =========  =================  ==========  ==========  ===============
 
 Placement timing uses ideal clocks, and placement is detailed placement. Overflow is the three-round
@@ -153,8 +154,11 @@ at 206e7d2, which is no sign-off; its hold is at 60 ps of uncertainty and its DR
 count. None was filled or signed off. Record "Clock edges at the trunk" holds trials of the
 post-route repair and the clock tree stage that are not in the table.
 The antenna lra row (stage mend 2) is the flow's own report at the second mend round's repair, on the first
-round's extraction, of the build of record "Diodes counted as diffusion", which stopped in its fourth mend
-round; its DRC figure is the second round's route's own marker count, and no sign-off ran on it.
+round's extraction, of the build of record "Diodes counted as diffusion"; its DRC figure is the second round's
+route's own marker count. The antenna lra GDS row is the sign-off's figures of the same build continued from
+its third mend round and filled from the eighth (``signoff run signoff/lra.toml`` at d290810, without
+``--record``, which failed routing, LVS, DRC and the recorded cell area); its DRC figure is the routing
+check's count.
 The both-edges lra row is the sign-off's figures of the build from an empty folder of record "Both clock
 edges" (``signoff run signoff/lra.toml`` at a728f98, without ``--record``, which failed routing and LVS on one
 short); its DRC figure is the routing check's count.
